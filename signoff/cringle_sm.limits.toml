@@ -81,3 +81,10 @@ max = 300
 [[goal]]
 figure = "bench_max_row_latency_cycles"
 max = 640
+
+# Outline fixed at RTL freeze: 45% starting utilization at 1.6:1,
+# die 2721.82 x 1710.88 um
+[[goal]]
+figure = "die_area_um2"
+min = 4656000
+max = 4657500
