@@ -96,7 +96,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Slew limit
-# OpenSTA takes no limit on a pin, so the SRAM address and mask pins, whose run-time view
-# has no limit, are held by the design's limit. It is the 0.5 ns that the SRAM's Liberty
-# sets for its other pins.
+# Every net is held to the 0.5 ns default limit of the SRAM view. The SRAM input pins
+# have a tighter limit of their own in the run-time copy of that view.
 set_max_transition 0.5 [current_design]

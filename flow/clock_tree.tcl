@@ -59,6 +59,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_clock_trees clock_tree $reports/clock_tree_clocks.rpt
 write_sram_clock_report $reports/clock_tree_sram_clock.rpt
+write_sram_pin_slew_report clock_tree $reports/clock_tree_sram_pins.rpt
 report_corner_timing clock_tree $reports/clock_tree_summary.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 -corner slow > $reports/clock_tree_setup.rpt

@@ -32,6 +32,7 @@ foreach corner {slow fast} {
 # Report in the functional mode, with the test inputs held
 report_clock_trees final $reports/final_clocks.rpt
 write_sram_clock_report $reports/final_sram_clock.rpt
+write_sram_pin_slew_report final $reports/final_sram_pins.rpt
 report_corner_timing final $reports/final_summary.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 -corner slow > $reports/final_setup.rpt

@@ -109,9 +109,11 @@ proc latest_capture {macro property} {
 # dout unknown 1 ns after the rising edge and the Liberty has no such arc, so a
 # macro clocked early would fail in silicon with clean timing reports. A pin
 # that leads gets one clock cell beside it, lengthened step by step; a later
-# stage lengthens it again where its own wires call for that.
-set sram_delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
-  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+# stage lengthens it again where its own wires call for that. The delay cells
+# are the double-drive ones, since the single ones gave the SRAM clock pins up to
+# 0.22 ns of slew at the slow corner, over the 0.15 ns that the pins are held to.
+set sram_delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 set sram_lag_margin 0.1
 
 proc sram_clock_lag {pin} {
@@ -300,6 +302,49 @@ proc write_sram_clock_report {file} {
         puts $report [format "%s %s %s %.4f %s %.4f %.4f" $corner $kind $pin $pin_arrival \
           $register $register_arrival [expr {$register_arrival - $pin_arrival}]]
       }
+    }
+  }
+  close $report
+}
+
+# Write the worst input slew of each SRAM pin class at the slow and fast corners
+set sram_pin_classes {clocks {clk0 clk1} chip_selects {csb0 csb1} write_enables {web0}
+  address {addr0* addr1*} data_in {din0*} mask {wmask0*}}
+
+proc sram_pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)} $text -> rise_min rise_max fall_min fall_max]} {
+    error "unparsed slew report for [get_full_name $pin]: $text"
+  }
+  return [tcl::mathfunc::max $rise_max $fall_max]
+}
+
+proc write_sram_pin_slew_report {stage file} {
+  global sram_pin_classes
+  set report [open $file w]
+  puts $report [format "%-6s %-14s %5s %9s %s" corner class pins worst_ns pin]
+  foreach corner {slow fast} {
+    foreach {class patterns} $sram_pin_classes {
+      set count 0
+      set worst 0.0
+      set worst_pin {}
+      foreach macro [sram_instances] {
+        foreach pin [get_pins [lmap pattern $patterns {string cat $macro / $pattern}]] {
+          incr count
+          set slew [sram_pin_slew $pin $corner]
+          if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+          }
+        }
+      }
+      if {$count == 0} {
+        error "no SRAM pin of class $class"
+      }
+      puts $report [format "%-6s %-14s %5d %9.3f %s" $corner $class $count $worst $worst_pin]
+      puts [format "%s: SRAM %s at the %s corner, worst input slew %.3f ns (%s)" $stage $class $corner $worst $worst_pin]
     }
   }
   close $report

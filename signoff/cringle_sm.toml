@@ -17,7 +17,8 @@ sdc = ["constraints/cringle_sm_func.sdc"]
 name = "shift"
 sdc = ["constraints/cringle_sm_shift.sdc"]
 
-# Run-time copies: antenna gate area on the inputs, and no 0.04 ns slew limit
+# Run-time copies: antenna gate area on the inputs, and a 0.15 ns slew limit on every
+# input in place of the view's 0.04 ns, which no cell can drive
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
@@ -100,11 +101,6 @@ sources.VGND = [
   ["met5", 11.12, 106.08], ["met5", 2710.70, 106.08], ["met5", 11.12, 78.88], ["met5", 2710.70, 78.88],
   ["met5", 11.12, 51.68], ["met5", 2710.70, 51.68], ["met5", 11.12, 24.48], ["met5", 2710.70, 24.48],
 ]
-
-# The kit's SRAM view limits these pins to 0.04 ns, which no cell can drive
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no cell; the SDC holds them to its own maximum transition"
 
 # Crossings between core_clk and ring_clk
 [[crossing]]

@@ -372,22 +372,40 @@ def sram_lef(source, target, kit):
     return pins
 
 
+# Input transition held at the SRAM pins, in ns
+# The view is characterized up to 0.04 ns only, a slew that no cell drives into
+# a macro pin, so every SRAM timing arc is read beyond its table. Holding every
+# input to the clock tree's own 0.15 ns at the slow corner keeps that reach short.
+SRAM_MAX_TRANSITION = 0.15
+
+
 def sram_liberty(source, target, kit):
-    removed = 0
+    limited = 0
     out = [generated_note("/*", kit).rstrip("\n") + " */\n",
-           f"/* Copy of {source} without the 0.04 ns max_transition of the address and mask pins */\n"]
-    bus = None
+           f"/* Copy of {source} with a max_transition of {SRAM_MAX_TRANSITION} ns on every input pin */\n"]
+    group = None
     with open(source) as text:
         for line in text:
-            found = re.match(r"\s*bus\s*\(\s*(\w+)\s*\)", line)
+            found = re.match(r"\s*(bus|pin)\s*\(\s*(\w+)\s*\)\s*\{", line)
             if found:
-                bus = found.group(1)
-            if bus and re.match(r"(addr|wmask)\d+$", bus) and re.match(r"\s*max_transition\s*:", line):
-                removed += 1
-                continue
+                group = found.group(2)
+
+            # Replace the 0.04 ns limit of the address and mask buses
+            if re.match(r"\s*max_transition\s*:", line):
+                if group and re.match(r"(addr|wmask)\d+$", group):
+                    out.append(f"        max_transition : {SRAM_MAX_TRANSITION};\n")
+                    limited += 1
+                    continue
+
             out.append(line)
+
+            # Add the limit to the other inputs, right after their direction
+            if group and re.match(r"(din\d+|csb\d+|web\d+|clk\d+)$", group) \
+                    and re.match(r"\s*direction\s*:\s*input\s*;", line):
+                out.append(f"        max_transition : {SRAM_MAX_TRANSITION};\n")
+                limited += 1
     Path(target).write_text("".join(out))
-    return removed
+    return limited
 
 
 def tcl_list(names):
@@ -493,10 +511,10 @@ def main():
 
     # Write the SRAM copies
     pins = sram_lef(sram_lef_source, out / f"{SRAM}.lef", kit)
-    removed = sram_liberty(sram_lib_source, out / f"{SRAM}_TT_1p8V_25C.lib", kit)
-    if pins == 0 or removed == 0:
-        fail(f"SRAM copies changed nothing ({pins} pins, {removed} limits)")
-    report(f"SRAM LEF: antenna gate area on {pins} input pins; Liberty: {removed} slew limits removed")
+    limited = sram_liberty(sram_lib_source, out / f"{SRAM}_TT_1p8V_25C.lib", kit)
+    if pins == 0 or limited != 9:
+        fail(f"SRAM copies: {pins} pins with antenna area, {limited} slew limits set where nine input groups need one")
+    report(f"SRAM LEF: antenna gate area on {pins} input pins; Liberty: {SRAM_MAX_TRANSITION} ns slew limit on {limited} input groups")
 
     # Write the Tcl set-up last, as make's mark of a finished run
     setup = [generated_note("#", kit)]
