@@ -11,7 +11,9 @@ SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
 SYNTHESIS_VERSION = $(shell $(SYNTHESIS_TOOL) --version)
 
 # Layout: $(call LAYOUT_RUN,script)
-LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) $(1)
+# The flow's scripts source LAYOUT_HOOKS for the options that are the tool's own.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_RUN = env LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) $(1)
 LAYOUT_VERSION = $(shell $(LAYOUT_TOOL) --version)
 
 # Simulation: $(call SIMULATE,file list,top)
