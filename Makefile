@@ -74,7 +74,8 @@ ROUTE_STAGES := clock_tree global_route detailed_route
 ROUTE_SHARED := $(FLOW_SCRIPTS)/route_common.tcl $(FLOW_SCRIPTS)/antenna_check.tcl scripts/check_sram_clock_order.py
 FINAL_SCRIPTS := $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/stream_gds.py
 FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) export eco views,$(FLOW_SCRIPTS)/$(stage).tcl) \
-  $(ROUTE_SHARED) $(FINAL_SCRIPTS), $(sort $(wildcard $(FLOW_SCRIPTS)/*.tcl $(FLOW_SCRIPTS)/*.py $(FLOW_SCRIPTS)/*.csv)))
+  $(ROUTE_SHARED) $(FINAL_SCRIPTS), $(sort $(wildcard $(FLOW_SCRIPTS)/*.tcl $(FLOW_SCRIPTS)/*.py $(FLOW_SCRIPTS)/*.csv))) \
+  $(LAYOUT_HOOKS)
 
 # $(call run_layout,stage,margin row,script)
 define run_layout

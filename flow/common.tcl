@@ -6,6 +6,12 @@ set design cringle_sm
 file mkdir $flow_dir/reports
 source $tech_dir/setup.tcl
 
+# Options that are the layout tool's own
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
+  error "LAYOUT_HOOKS names no file"
+}
+source $::env(LAYOUT_HOOKS)
+
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
