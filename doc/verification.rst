@@ -94,12 +94,71 @@ or a built-in bad case), and fails when it cannot read an input. The block is
 one flat level, so its sign-off timing is already flat and no separate flat
 timing script is needed.
 
+Assertions on the held configuration
+------------------------------------
+
+The held configuration reaches ``core_clk`` without a synchronizer of its
+own, because the core copies it only after the request has passed one. Four
+assertions in the register ring hold what that crossing rests on. Synthesis
+and the equivalence check's reference define ``SYNTHESIS`` and leave them
+out, so the netlist is the same with or without them. They run in every
+testbench run, in the simulator and in Verilator.
+
+==================================  ============  =================================================
+assertion                           clock         what it holds
+==================================  ============  =================================================
+``held_stable_while_busy``          ``ring_clk``  ``held`` keeps its value while the request or the
+                                                  synchronized acknowledge is high
+``clear_status_stable_while_busy``  ``ring_clk``  the same for ``held_clear_status``, but for the
+                                                  edge at which the request falls, which clears it
+``held_stable_at_sample``           ``core_clk``  when the core samples, ``held`` and
+                                                  ``held_clear_status`` have not changed since the
+                                                  first synchronizer stage took the request, two
+                                                  cycles before
+``pending_loads_on_sample``         ``core_clk``  the pending configuration changes only after a
+                                                  cycle in which the core samples
+==================================  ============  =================================================
+
+The eleven runs make 172 samples between them, the same in both simulators:
+49 in ``cases``, 44 in ``resets``, 24 and 21 in the two ``random`` runs and
+between 2 and 12 in each other run. Of these, 14 carry ``clear_status``
+(``lengths``, ``config``, ``frames``, ``random``). The runs also drop five
+updates during a handshake (``config``, ``random``) and reset the ring six
+times during one (``resets``, ``random`` seed 2), and once the core samples
+after such a reset has already cleared the request. No assertion fails.
+
+Each assertion was seen to fail on a broken copy of the ring, which is not
+kept in the project:
+
+==================================  =============================================  ==========================
+assertion                           break                                          runs that fail
+==================================  =============================================  ==========================
+``held_stable_while_busy``          an update is taken during a handshake          ``config``, ``random``
+``clear_status_stable_while_busy``  ``clear_status`` drops while the request is    ``lengths``, ``config``,
+                                    high, not when its handshake completes         ``frames``, ``random``
+``held_stable_at_sample``           the core samples in every cycle of the         ``lengths``, ``config``,
+                                    synchronized request                           ``frames``, ``random``
+``pending_loads_on_sample``         the pending configuration's clock gate is      all eleven
+                                    always enabled
+==================================  =============================================  ==========================
+
+The testbench's own checks fail with the first two breaks, in ``config`` and
+``random`` only, and pass every run with the last two.
+
+Note that at the bench's clocks ``held_stable_at_sample`` can hardly see a
+change that the ring makes during a handshake. Unless a core reset holds it
+back, the core samples within three ``core_clk`` periods (40 ns) of the
+request's rising edge, and ``held`` can change only at a ``ring_clk`` edge,
+100 ns apart. That fault is caught by ``held_stable_while_busy`` instead.
+With ``core_clk`` slowed to 45 ns (``+period_ns=45``),
+``held_stable_at_sample`` failed on the first break too.
+
 Not checked
 -----------
 
-- Metastability is not simulated; the crossings check holds the synchronizer
-  structure, and the ring's unit test held the configuration stable whenever
-  the core may sample it.
+- Metastability is not simulated. The crossings check holds the synchronizer
+  structure, and the assertions above hold the handshake on the held
+  configuration in simulation, at the bench's two clock periods.
 - The SRAMs have a typical view only, so power, static drop and the SRAM read
   paths at ss and ff rest on it with a 10% derate, and are estimates.
 - Glitch power is left out of the power figure.

@@ -258,4 +258,33 @@ module register_ring (
     end
   end
 
+`ifndef SYNTHESIS
+  // Crossing of held
+
+  // The core may be sampling held at any time in a handshake
+  held_stable_while_busy: assert property (
+    @(posedge ring_clk) disable iff (!ring_rst_n)
+    busy |=> $stable(held)
+  ) else $error("held changed in a handshake");
+
+  // clear_status falls together with the request, after the core has taken it
+  clear_status_stable_while_busy: assert property (
+    @(posedge ring_clk) disable iff (!ring_rst_n)
+    busy && !handshake_done |=> $stable(held_clear_status)
+  ) else $error("held_clear_status changed in a handshake");
+
+  // The first synchronizer stage saw the request two cycles before the load
+  held_stable_at_sample: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    sample |-> {held_clear_status, held} == $past({held_clear_status, held}, 1)
+            && {held_clear_status, held} == $past({held_clear_status, held}, 2)
+  ) else $error("held changed in the two core cycles before the core sampled it");
+
+  // pending takes held only in the first cycle of a request
+  pending_loads_on_sample: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !sample |=> $stable(pending)
+  ) else $error("pending loaded outside the first cycle of a request");
+`endif
+
 endmodule

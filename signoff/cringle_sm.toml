@@ -111,7 +111,7 @@ reason = "handshake request and acknowledge, the core's reset state and the stic
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.held", "u_ring.held_clear_status"]
-reason = "the held configuration is stable while the request is high, and the core loads it only on the rising edge of the synchronized request"
+reason = "held and held_clear_status stay unchanged while the request or its synchronized acknowledge is high (held_clear_status falls with the request), and the core loads them only in the first cycle of the synchronized request; held by the register ring's assertions in every testbench run"
 
 # Asynchronous resets
 [[crossing]]
