@@ -188,7 +188,23 @@ $(VIEWS_DIR)/cringle_sm.gds: $(FLOW_DIR)/final.def
 $(VIEWS_DIR)/cringle_sm.v: $(FLOW_DIR)/final.def
 	cp $(FLOW_DIR)/cringle_sm_final.v $@
 
-views: $(VIEW_FILES)
+# Read-back of the views
+# Each view is read again in a fresh session of the layout tool, the ports and supplies of
+# the LEF, the Liberty models and the netlist are compared, the GDS is read against the LEF,
+# broken copies of the views must fail, and the slow model is compared with the final
+# layout's own timing.
+VIEW_CHECKS := $(FLOW_SCRIPTS)/views_readback.tcl $(FLOW_SCRIPTS)/views_compare.tcl scripts/check_views.py
+
+$(VIEWS_DIR)/views_readback.rpt: $(VIEW_FILES) $(VIEW_CHECKS)
+	@echo "views: read-back"
+	env FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) STAGE_MARGIN_NS=$(call margin,signoff) THREADS=$(THREADS) \
+	  python3 scripts/check_views.py --views $(VIEWS_DIR) --report $@ --self-test \
+	  --readback '$(call LAYOUT_RUN,$(FLOW_SCRIPTS)/views_readback.tcl)' \
+	  --compare '$(call LAYOUT_RUN,$(FLOW_SCRIPTS)/views_compare.tcl)' > $(VIEWS_DIR)/views_readback.log 2>&1 \
+	  || { grep -E 'FAIL' $(VIEWS_DIR)/views_readback.log; echo "views: read-back failed, see $(VIEWS_DIR)/views_readback.log"; exit 1; }
+	@grep -E '^(readback|ports|gds|compare|self-test|views): (PASS|FAIL)' $(VIEWS_DIR)/views_readback.log
+
+views: $(VIEW_FILES) $(VIEWS_DIR)/views_readback.rpt
 
 # Placed layout and stitched netlist for CI
 # The export reads the constraints as sign-off does, with no margin and the test
