@@ -40,4 +40,30 @@ if {$view in {func shift}} {
     write_abstract_lef -bloat_occupied_layers $views_dir/cringle_sm.lef
     puts "views: wrote $views_dir/cringle_sm.lef"
   }
+
+  # Write each clock's insertion delay at the registers, for the integration notes
+  # The delays are nominal, without the constraints' on-chip variation derates, as in
+  # the timing model's clock-to-output arcs.
+  unset_timing_derate
+  set clock_report [open $views_dir/cringle_sm_${corner}_clocks.rpt w]
+  puts $clock_report [format "%-9s %-7s %6s %8s %8s %8s %8s" clock corner pins min_ns mean_ns max_ns skew_ns]
+  foreach clock {core_clk ring_clk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set master [[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] getMaster]
+      if {![$master isBlock]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "clock $clock reaches no register"
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+    puts $clock_report [format "%-9s %-7s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $arrivals] \
+      $earliest $mean $latest [expr {$latest - $earliest}]]
+    puts [format "views: %s at the %s corner, insertion delay %.3f to %.3f ns, mean %.3f ns" $clock $corner $earliest $latest $mean]
+  }
+  close $clock_report
 }
