@@ -354,3 +354,13 @@ stage-margins: $(FLOW_DIR)/final.def
 
 layout-figures: $(FLOW_DIR)/final.def
 	python3 scripts/report_layout_figures.py --self-test --reports $(FLOW_DIR)/reports
+
+# Placement of each unit on the final layout, read from the DEF by OpenROAD
+.PHONY: unit-placement
+OWN_CHECKS += unit-placement
+
+unit-placement: $(FLOW_DIR)/final.def
+	env TECH_DIR=$(TECH_DIR) LAYOUT_DEF=$(FLOW_DIR)/final.def UNIT_PLACEMENT_REPORT=$(FLOW_DIR)/reports/final_units.rpt \
+	  openroad -no_init -no_splash -exit scripts/report_unit_placement.tcl > $(FLOW_DIR)/reports/final_units.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/reports/final_units.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/final_units.rpt
