@@ -71,9 +71,9 @@ north  ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[3]``, ``scan_out[3]``, in
        pairs, west of the pointer macros
 north  ``ring_clk``, ``ring_rst_n``, ``ring_sdi``, ``ring_sdo``,
        ``ring_shift``, ``ring_capture``, ``ring_update``, ``scan_in[8]``,
-       ``scan_out[8]``, ``scan_en``, ``test_mode``, west of the pointer macros
-north  ``scan_in[4]``, ``scan_out[4]`` to ``scan_in[7]``, ``scan_out[7]``, in
-       pairs, east of the pointer macros
+       ``scan_out[8]``, west of the pointer macros
+north  ``scan_en``, ``test_mode``, then ``scan_in[4]``, ``scan_out[4]`` to
+       ``scan_in[7]``, ``scan_out[7]`` in pairs, east of the pointer macros
 =====  =============================================================================
 
 That is 126 pins on the south edge and 27 on the north.

@@ -502,3 +502,457 @@ The core is inset by 10.12 um at the sides and 10.88 um at the top and bottom
 for the pins. The floorplan takes these sizes as they stand, so later netlists
 keep the outline. A later RTL change needs a reason from a report, a review
 or a failing test.
+
+Floorplan
+---------
+
+The figures in this and the following sections are those of run R06 in the
+Cringle-SM runs record, the signed-off layout of commit ``5f7fbbf``, unless
+another run is named.
+
+``flow/floorplan.tcl`` takes the outline above and places the six macros in
+three stacks of two. The left-image macros form a west column and the
+right-image macros an east column, each over its own stream pins, so that a
+bucketer lies between its pins and the lower macro of its column. The pointer
+macros stand in the centre under the north edge, between the two columns,
+where the array writes them and the backtrace reads them. The script finds
+each macro by instance name and fixes it. ``scripts/check_floorplan.py`` holds
+every placed layout to the places, orientations, channels and keep-outs of
+this section.
+
+===================  =============  ======  =====================  =========
+macro                stack          orient  lower left, um         top, um
+===================  =============  ======  =====================  =========
+``u_left_even``      west, lower    R0      (50.14, 391.56)        808.10
+``u_left_odd``       west, upper    MX      (50.14, 881.46)        1298.00
+``u_right_even``     east, lower    MY      (1988.58, 391.56)      808.10
+``u_right_odd``      east, upper    R180    (1988.58, 881.46)      1298.00
+``u_pointer_low``    centre, lower  R0      (1019.36, 750.36)      1166.90
+``u_pointer_high``   centre, upper  MX      (1019.36, 1240.26)     1656.80
+===================  =============  ======  =====================  =========
+
+Coordinates are from the die origin. The macro is 683.10 x 416.54 um, and in
+R0 its pins lie on these edges:
+
+=====  ===========================================================  =====
+edge   pins                                                         layer
+=====  ===========================================================  =====
+south  port 0 data in and out, write mask, ``addr0[1:0]``,          met4
+       ``addr1[8:7]``
+west   ``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``                  met3
+north  port 1 data out, ``clk1``, ``addr1[1:0]``                    met4
+east   ``csb1``, ``addr1[6:2]``                                     met3
+=====  ===========================================================  =====
+
+The lower macro of each stack is in R0 (MY in the east column) and the upper
+one is mirrored about the x axis (MX, R180 in the east column). The read data
+of port 1 of both macros then faces the channel between them, the address and
+enable of port 1 face the centre of the core, and port 0 faces the bucketer
+under the lower macro or the outer space above the upper one. The east column
+is the west column mirrored, so its port 1 pins face west. In the pointer
+stack, port 1 carries the backtrace's reads into the channel, port 0 of
+``u_pointer_low`` faces the array below it, and the array's writes to
+``u_pointer_high`` reach its north edge around the stack.
+
+The script's other figures follow from the grids, the pin sides and the nets
+that must pass, except the two that the table marks as chosen:
+
+======================  ============  ============================================
+figure                  value         reason
+======================  ============  ============================================
+core inset              22 sites,     Room for the pins outside the rows (see
+                        4 rows        `Size and outline`_). Whole sites keep the
+                                      rows on the site grid of the die origin, to
+                                      which the macros are snapped in x.
+routing grid            6.9 um        The global router's grid from the die
+                                      origin, 15 met2 pitches of 0.46 um.
+top-edge offset         0.8 um        Every macro's top edge lies 0.8 um above a
+                                      line of that grid, an offset at which these
+                                      SRAMs routed without overflow where other
+                                      offsets overflowed. It was chosen by trial,
+                                      not derived.
+column bottom           about 380 um  A column is 906.44 um tall with its
+                                      channel, so centred in the 1689.12 um core
+                                      it would start at 391.3 um. About 380 um
+                                      keeps it near mid-height, with the channel
+                                      facing the logic, and leaves a 380 um strip
+                                      under each column for its bucketer between
+                                      port 0 and the stream pins. Snapped to the
+                                      grid it is 380.68 um. It was chosen, not
+                                      derived, and the check accepts one grid
+                                      step either way.
+edge space              40 um         Room outside the pins that face an edge. At
+                                      the west and east edges these are the ten
+                                      port 0 control pins of each bucket macro, 20
+                                      nets a column against 87 met2 tracks in the
+                                      gap. Above the pointer stack they are the 38
+                                      write pins of ``u_pointer_high`` against 127
+                                      met1 and 63 met3 tracks. Beside a 10 um halo
+                                      the gap keeps 30 um rows, wide enough for
+                                      taps. It measures 40.02 um at the sides
+                                      after snapping to sites and 43.20 um at the
+                                      north edge, where the stack's top is snapped
+                                      down to the grid.
+channel                 73.36 um      71 x 6.9 - 416.54, so that the upper
+                                      macro's top keeps the 0.8 um offset, and the
+                                      nearest such gap to 70 um. It carries the 70
+                                      port 1 nets of its two macros (64 data bits,
+                                      two clocks, four address bits) out to the
+                                      side. Between the halos it holds 22 rows for
+                                      their read buffers, and across it run 215
+                                      met1 and 107 met3 tracks, 118 and 96 after
+                                      the global router's adjustments (0.45 and
+                                      0.1).
+side halo               10 um         Rows end 10 um from the west and east
+                                      edges, where the control pins come out on
+                                      met3 and turn to met2, so about 21 met2
+                                      tracks stay free of cells there.
+top and bottom halo     2 rows        Rows end at least 5.44 um from the north
+                                      and south edges, where the data pins come
+                                      down from met4. Since the edges follow the
+                                      routing grid and not the rows, the nearest
+                                      rows end 5.6 to 8.1 um away.
+soft blockage           channel       Each channel is kept free of logic, so that
+                                      only the read buffers and clock buffers that
+                                      repair and the tree builder add land there.
+                                      The placer fills an open channel, and global
+                                      routing then overflows at its mouth. The
+                                      script finds the channels as gaps under
+                                      100 um between macros of one stack.
+tap distance, row min   14 um, 14 um  Taps at most 14 um apart in every row.
+                                      Row pieces shorter than 14 um beside a
+                                      macro are dropped, since they could not
+                                      hold a tap.
+======================  ============  ============================================
+
+In R06 the channels hold 134 (west), 124 (east) and 84 (centre) cells, nearly
+all inverters and buffers of the read paths and the clock tree.
+
+Pins
+----
+
+``flow/pins.py`` places the ports from ``flow/pin_order.csv``, which lists
+them group by group in the front-end's order from west to east. Each group is
+centred at a fraction of the die width, its pins 4.6 um apart (ten met2
+tracks) on the met2 track grid, each pin 0.14 x 0.49 um at the die edge.
+Pins are on met2, the lowest vertical layer, so that a wire leaves each pin
+straight into the core. A
+group that would overlap its western neighbour moves east, and the script
+stops if an edge overflows or if a pin comes within 20 um of a corner. In
+R06 no group moved.
+
+=====  =================  =====  ======  ===================  ==============================
+edge   group              pins   centre  x, um                beside
+=====  =================  =====  ======  ===================  ==============================
+south  ``left_stream``    36     0.14    300.6 to 461.6       middle of the west column
+south  ``core_clock``     2      0.33    895.9 to 900.5       gap between the west column
+                                                              and the pointer stack
+south  ``match_stream``   52     0.50    1243.6 to 1478.2     centre line, under the
+                                                              backtrace's planned place
+south  ``right_stream``   36     0.86    2260.3 to 2421.3     middle of the east column
+north  ``scan_west``      8      0.30    800.4 to 832.6       west of the pointer stack
+north  ``ring``           9      0.34    907.0 to 943.8       west of the pointer stack
+north  ``scan_east``      10     0.68    1830.1 to 1871.5     east of the pointer stack
+=====  =================  =====  ======  ===================  ==============================
+
+The stream groups' centres, 0.14 and 0.86, are the column centres (391.7 and
+2330.1 um) as rounded fractions of the 2721.82 um die width. ``scan_west``
+holds chains 0 to 3, ``ring`` holds the seven ring ports and chain 8, and
+``scan_east`` holds ``scan_en``, ``test_mode`` and chains 4 to 7, with each
+chain's input beside its output. The north groups stay clear of the pointer stack (1019.36
+to 1702.46 um), so their wires do not cross the write wiring of
+``u_pointer_high`` in the space above it. The 126 south pins take 561 um of
+the south edge.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.6, chosen over 0.5
+and 0.7 in R02, and the design is repaired after it. No region, fence or
+group constrains the units, so the only guidance is the fixed macros with
+their halos and channel blockages, and the pins. The placer did not follow
+the planned west-to-east strip. It gathered the gate, the array and the
+backtrace, 86% of the standard-cell area, between the pointer stack and the
+east column and south of the stack, and left the space between the west
+column and the pointer stack nearly empty, as the layout picture at the top
+of the Cringle-SM README shows.
+
+=====================  ======  ========  ============  ================  ================
+unit                   cells   um2       centre, um    90% in x, um      90% in y, um
+=====================  ======  ========  ============  ================  ================
+``u_array``            21,454  182,950   1673, 868     1256 to 1937      469 to 1399
+``u_gate``             16,190  159,529   1640, 327     1163 to 1932      110 to 513
+``u_backtrace``        5,408   58,130    1166, 427     995 to 1340       34 to 728
+``u_right_bucketer``   1,224   13,882    1745, 441     1085 to 2375      317 to 722
+clock tree             597     12,562    1472, 579     907 to 2018       143 to 1201
+``u_left_bucketer``    1,014   11,669    805, 436      319 to 1056       331 to 660
+``u_ring``             473     6,491     1290, 347     940 to 1369       233 to 730
+``u_right_odd``        543     5,410     2261, 834     1913 to 2691      371 to 1351
+``u_right_even``       523     5,092     2235, 554     1921 to 2687      339 to 820
+``u_left_even``        373     3,366     525, 603      31 to 923         341 to 836
+``u_left_odd``         307     3,018     556, 866      28 to 925         671 to 1323
+``u_pointer_low``      238     2,221     1191, 934     983 to 1714       733 to 1195
+``u_pointer_high``     200     1,948     1159, 1181    984 to 1715       937 to 1666
+``u_core_reset``       21      278       1250, 774     999 to 1835       214 to 1631
+``u_sequencer``        25      272       1110, 379     1093 to 1124      360 to 393
+``u_ring_reset``       15      223       1035, 799     910 to 1151       635 to 1171
+=====================  ======  ========  ============  ================  ================
+
+The figures are for R06 (commit ``5f7fbbf``), from its final database, as
+``scripts/report_unit_placement.tcl`` reports them. Macros, taps, fillers,
+decaps and antenna diodes are left out. After synthesis only the registers,
+clock gates and macros keep their unit's name, so every other cell takes the
+unit of most of its neighbours on signal nets of up to 64 pins, pass by pass
+outward from the registers. The 597 cells that no signal net reaches, which
+the script lists as ``no unit``, are the 585 clock-tree buffers and the 12
+SRAM clock delays. The 90% range is the 5th to the 95th percentile of the cell
+centres. To repeat it on a layout, run the script with
+``TECH_DIR=build/tech``, ``LAYOUT_ODB`` set to the database (or ``LAYOUT_DEF``
+to its DEF, for a tool that cannot read the database's schema) and
+``UNIT_PLACEMENT_REPORT`` set to the output file.
+
+This placement is accepted because R06 signs off with +1.225 ns of setup
+slack, every stage met its margin, global routing ends without overflow and
+the static drop is 0.26% (an estimate). It costs long wires in two places,
+both covered. The left-image reads leave the west channel at x = 733 um and
+reach the gate beyond x = 1163 um through registered transport stages, and the
+ring sits 1360 um south of its pins, which have 45 ns of the ``ring_clk``
+period. R04 decided to add no placement guidance while timing met with room to
+spare. Should a change use up that room, the planned strip between the columns
+is the guidance to add first.
+
+Power grid
+----------
+
+``flow/power_grid.tcl`` builds one grid for ``VPWR`` and ``VGND``, which also
+join the SRAMs' ``vccd1`` and ``vssd1``:
+
+=====  ===================  =======  ===============  ================================
+layer  shapes               width    pitch per net    extent
+=====  ===================  =======  ===============  ================================
+met1   rails on the rows    0.48 um  2 rows, 5.44 um  every row
+met4   vertical straps      1.6 um   27.14 um         over the rows, cut at the macros
+met5   horizontal straps    1.6 um   27.2 um          the whole core, across the macros
+=====  ===================  =======  ===============  ================================
+
+Vias join met1 to met4 and met4 to met5 at every crossing, and met5 to each
+SRAM's met4 supply ring, so the SRAMs draw straight from the met5 straps. The
+rails are as wide as the cells' own rails, and 1.6 um is the least width of
+met5 in the kit's technology LEF. The met5 pitch is ten rows and eight met5
+tracks, the met4 pitch 59 sites, the site multiple nearest to it. ``VPWR``
+and ``VGND`` alternate half a pitch apart on both layers.
+
+The drop follows from the workload's power and the sheet resistances of the
+kit's technology LEF (``sky130_fd_sc_hd__nom.tlef``, ``RESISTANCE RPERSQ``),
+which gives 0.0285 ohm per square for met5, 0.047 for met4 and 0.125 for
+met1:
+
+==================================================  ===================
+quantity                                            value
+==================================================  ===================
+power of the workload, R06, estimate                84.4 mW
+of which standard cells                             41.4 mW
+of which SRAMs from their typical view              6 x 4.18 mW
+of which 3 mW per SRAM, added by the analysis       6 x 3 mW
+current of each rail at 1.80 V                      46.9 mA
+met5 straps of each net                             62
+current of one strap                                0.757 mA
+resistance of one strap, 0.0285 x 2701.58 / 1.6     48.1 ohm
+drop, load spread along the strap (I R / 8)         4.55 mV, 0.25%
+drop, whole load at the strap's middle (I R / 4)    9.10 mV, 0.51%
+met4 between met5 straps, 7.6 uA on 0.80 ohm        0.8 uV
+met1 rail between met4 straps, 0.76 uA on 7.1 ohm   0.7 uV
+limit, 3% of 1.80 V                                 54 mV
+analysed in R06, estimate, ``VPWR`` and ``VGND``    4.68 mV (0.26%),
+                                                    4.50 mV (0.25%)
+==================================================  ===================
+
+Both ends of every strap are fed, so the even load gives I R / 8 at the
+middle. The met5 straps carry nearly the whole drop, and the even-load figure
+comes within 3% of the analysed one. The worst point of R06 lies at
+(1513, 405) um, in the gathered logic near the middle of the straps. The grid
+meets the limit twelve times over, or six times with the whole load at
+mid-strap, so the drop alone would allow met5 straps several times farther
+apart. At 27.2 um each SRAM ring is crossed by 15 straps of each net, and the
+straps take 12% of met5 over the block. The power is an estimate because the
+SRAMs have only a typical view. Note that the analysis counts each SRAM at its
+typical view's power plus the 3 mW of the specification, 7.18 mW in all.
+
+The met5 straps are the block's supply pins. The 62 ``VPWR`` straps lie at
+y = 38.08 um and every 27.2 um up to 1697.28 um, the ``VGND`` straps 13.6 um
+below each (24.48 to 1683.68 um), all from x = 10.12 to 2711.70 um. The chip
+connects at the strap ends on the east and west edges, and the sign-off's drop
+analysis feeds every strap 1 um inside both ends (x = 11.12 and 2710.70 um),
+124 points a net, listed under ``[power]`` in the sign-off configuration.
+``scripts/power_sources.py`` writes that list from the final DEF. Run it again
+whenever the grid moves.
+
+Clock trees
+-----------
+
+Each clock has one tree from its pin, ``core_clk`` from the south edge at
+x = 895.9 um and ``ring_clk`` from the north edge at x = 907.0 um. The tree
+builder of ``flow/clock_tree.tcl`` uses the kit's ``clkbuf_2``, ``clkbuf_4``,
+``clkbuf_8`` and ``clkbuf_16`` (``build/tech/clock_tree_buffers.txt``, weakest
+first) with ``clkbuf_16`` at each root, a skew target of 0.2 ns, a slew target
+of 0.15 ns at the slow corner and no more than 600 um between buffers. The
+SRAM clock pins are sinks of the ``core_clk`` tree like the registers.
+
+Five ``sky130_fd_sc_hd__sdlclkp_4`` gates behind ``clock_gate`` each drive a
+subtree:
+
+===================================  ==========  ===============  ==============
+gate                                 clock       register pins    tree buffers
+===================================  ==========  ===============  ==============
+``u_array.u_clock_gate``             core_clk    2831             141
+``u_backtrace.u_clock_gate``         core_clk    1120             65
+``u_gate.u_configuration_gate``      core_clk    40               4
+``u_ring.u_pending_gate``            core_clk    40               4
+``u_ring.u_held_gate``               ring_clk    40               5
+===================================  ==========  ===============  ==============
+
+The rest of ``core_clk`` reaches 3191 register pins and the 12 SRAM clock
+pins, the rest of ``ring_clk`` 63 register pins. In R06 the builder inserted
+585 buffers, 568 in ``core_clk`` over at most 17 levels and 17 in ``ring_clk``
+over 8, 430 of them ``clkbuf_16``.
+
+The targets come from these figures:
+
+- The skew target is the placement margin less the clock-tree margin,
+  0.6 - 0.4 ns. Placement times an ideal clock, so the tree may take up to
+  0.2 ns from a path before the clock-tree stage's own margin applies.
+- The sign-off allows at most 150 ps of clock slew and checks it at the
+  typical corner too, while the builder sees only the slow corner. Built to
+  0.2 ns there, 72 leaves of the gated array clock reached 152 ps at the
+  typical corner once routed. At 0.15 ns the worst is 112 ps (R06).
+- The ring sits in the south of the core, about 1360 um from its clock pin,
+  and a buffer every 600 um keeps that branch within the slew bound once it
+  is routed.
+
+The SRAMs need one more rule. Their model drives read data unknown 1 ns after
+the rising edge at the macro's clock pin, and their view has only the
+falling-edge arc, so a macro clocked ahead of its capture registers could lose
+the data at the capture edge with no timing report showing it. Every SRAM
+clock pin must therefore arrive no earlier than the latest capture register of
+its wrapper, at both corners. The flow aims at 0.1 ns later, so that routing
+cannot turn the lag into a lead. After the tree is built, and again on the
+global routes, ``delay_sram_clocks`` puts one clock cell beside each pin that
+lags by less and lengthens it step by step (``clkbuf_2``, then
+``clkdlybuf4s15_1``, ``s18``, ``s25`` and ``s50``). In R06 every one of the 12
+pins has one, eight ``clkdlybuf4s15_1``, two ``s18`` and two ``s25``.
+``scripts/check_sram_clock_order.py`` holds every layout to the rule, and the
+worst pin of R06 lags by 0.109 ns at the fast corner. The lag lengthens the
+read paths, by up to 0.52 ns at the slow corner in R06.
+
+Insertion delay and skew over the register clock pins, SRAM pins left out,
+with late arrivals at ss, 1.60 V, 100 C and early ones at ff, -40 C, 1.95 V:
+
+=========  ======  ======  ====================  ========
+clock      corner  pins    insertion delay, ns   skew, ns
+=========  ======  ======  ====================  ========
+core_clk   slow    7222    4.467 to 4.670        0.204
+core_clk   fast    7222    1.475 to 1.548        0.073
+ring_clk   slow    103     2.663 to 2.683        0.019
+ring_clk   fast    103     0.873 to 0.895        0.022
+=========  ======  ======  ====================  ========
+
+These figures are those of R06 (commit ``5f7fbbf``), routed and extracted,
+as the final stage writes them to ``build/flow/reports/final_clocks.rpt``.
+The targets above apply to the tree as built, before routing. The sign-off's
+clocks check measures skew and latency in its own way, so its figures in the
+runs record differ from these.
+
+Stage margins
+-------------
+
+Each stage from synthesis to detailed routing times the design against the
+period less its margin (``tech/stage_margins.csv``), and the sign-off against
+the period itself. Each margin is the next stage's margin plus what the step
+between the two is expected to cost. The table gives the margins and what
+R06 (commit ``5f7fbbf``) recorded at each stage, setup at the slow corner:
+
+==============  ======  ==========  =============  ===============  ==========
+stage           margin  period, ns  worst slack    slack at         change
+                ns                  at period, ns  13.333 ns
+==============  ======  ==========  =============  ===============  ==========
+synthesis       1.0     12.333      +0.060         1.060
+placement       0.6     12.733      +0.559         1.159            +0.10
+clock_tree      0.4     12.933      +1.540         1.940            +0.78
+global_route    0.25    13.083      +0.938         1.188            -0.75
+detailed_route  0.1     13.233      +0.755         0.855            -0.33
+signoff         0.0     13.333      +1.225         1.225            +0.37
+==============  ======  ==========  =============  ===============  ==========
+
+Synthesis reports its own estimate of the layout, placement the worst path
+class after detailed placement, and the last row is the sign-off command's
+figure. The margins come about as follows:
+
+- Detailed routing keeps 0.1 ns for the difference between the flow's
+  extraction and the sign-off's. In R06 the sign-off found 0.37 ns more than
+  the flow's extraction of the same layout.
+- Global routing adds 0.15 ns for detailed routing's detours and the
+  extracted parasitics. The fitted estimate is pessimistic by 0.16 ns on
+  average over the 200 worst endpoints and at most 0.365 ns off (R05). In R06
+  the step lost 0.33 ns, inside that spread but more than the 0.15 ns.
+- The clock-tree stage adds 0.15 ns for global routing's detours and coupling
+  against placement's wire estimates. In R06 this step lost 0.75 ns, five
+  times its share. The clock-tree stage had gained 0.78 ns by repairing setup
+  on those same estimates, so its slack is the least reliable figure of the
+  flow, and a change is best judged at global routing.
+- Placement adds 0.2 ns, the skew that the tree may bring, because it times
+  an ideal clock.
+- Synthesis adds 0.4 ns, about 0.2 ns for the scan multiplexer that it does
+  not see and 0.2 ns for its estimates of wires and port buffers. R01 and R02
+  show what the figure stands for. At ``B = 31`` the synthesis estimate met
+  its period by 0.03 ns and the first placement missed its own by 1.545 ns,
+  until placement became timing driven (+0.661 ns at ``B = 27``). A 3.0 ns
+  synthesis margin cost 3,000 cells at ``B = 27`` and was not taken.
+
+In R06 every stage met its own margin (``scripts/check_stage_margins.py``,
+0 misses). Hold is repaired at the clock-tree and global-route stages with
+0.05 ns beyond the 50 ps uncertainty, and stays between +0.055 and +0.089 ns
+at the fast corner from the clock tree on. Only the margins' sum is borne out
+by these figures. From synthesis to sign-off the slack at the full period went
+from 1.06 to 1.23 ns, while single steps swung by up to 0.78 ns either way.
+
+Wire RC
+~~~~~~~
+
+The wire estimates before extraction come from ``tech/rc_fitted.csv``, which
+``tech/fit_rc.py`` fits to one routed layout (``make rc-fit``):
+
+1. The routed layout is extracted with the kit's OpenRCX rules, maximum for
+   the slow corner and minimum for the fast, by net and layer.
+2. Each layer's capacitance per um is its extracted wire capacitance over the
+   length that the global-route estimate of the same run counts on it, both
+   summed over every net. The estimate's total on each layer then equals
+   extraction on that layout. Global routing puts about 37% more wire on met3
+   and 8% less on met4 than detailed routing draws, so those values differ
+   from the capacitance per routed um.
+3. Resistance per um is the extracted wire resistance over the routed length,
+   and each via's resistance the extracted total over the via count.
+4. The fit stops if the layer table and the SPEF differ by more than 0.1%, if
+   more than 0.5% of the capacitance lies off the wire paths, or if the
+   estimate lacks more than 1% of the extracted nets.
+
+The set-up gives every corner the slow values, because a fast corner with
+values of its own makes the global-route estimate fall back to gcell centres,
+0.7 ns more pessimistic at the worst endpoint. met5 keeps the kit's value,
+since it carries only the supplies.
+
+=======================  ==========  ==========  ============  ===============
+layer                    ohm per um  fF per um   kit values    fitted, R06
+=======================  ==========  ==========  ============  ===============
+met1                     1.745       0.1743      +1.6%         -2.3%
+met2                     1.709       0.1364      +11.6%        +2.1%
+met3                     0.238       0.1510      +32.6%        +3.7%
+met4                     0.234       0.2103      -17.3%        -1.2%
+worst of 200 endpoints                           0.414 ns      0.365 ns
+=======================  ==========  ==========  ============  ===============
+
+The last two columns are the global-route estimate's error against
+extraction, for each layer's capacitance and for the slack of the 200 worst
+endpoints. The kit values were measured on the layout that the fit was made
+from, the fitted values on the layout of R06, which the fit never saw (R05).
+The limits are 10% a layer and 0.4 ns, so the endpoint figure has 0.035 ns to
+spare. A layout that departs further from the fitting one may need a refit.
