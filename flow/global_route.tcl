@@ -10,9 +10,12 @@ require_placed
 set reports $flow_dir/reports
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Hold back lower-layer capacity for pin access, as the placement's trial route did
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# Hold back lower-layer capacity for pin access
+# This is less than the placement's trial route holds back. With as much, short
+# nets went to met3 and met4 or round detours that detailed routing draws on
+# met1 and met2, and the estimate ran pessimistic on the array's deep paths.
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
 
 # Route, stopping on any overflow
