@@ -25,9 +25,9 @@ estimate_parasitics -placement
 # corner; 0.2 ns there left 72 leaves of the gated array clock at 152 ps at the
 # typical corner once routed, over the 150 ps that sign-off allows.
 # The builder taps each clock gate at the full depth of the tree and then delays
-# the ungated registers to match the gated branch behind it. Copies of the large
-# gates, each nearer its own registers, shorten those branches and so the whole
-# tree, by about 0.9 ns at the slow corner.
+# the ungated registers to match the gated branch behind it. Allowed to copy
+# gates, it splits the three small ones and taps the array's and backtrace's
+# gates higher, which shortens the whole tree by about 0.9 ns at the slow corner.
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf [lindex $clock_tree_buffers end] \
   -distance_between_buffers 600 {*}[clock_tree_tool_options 0.2 0.15]
 report_cts -out_file $reports/clock_tree_cts.rpt
