@@ -24,7 +24,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*;", re.M)
 REPORT_ROW = re.compile(r"^(\d+)\s+(\w+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)$")
 SHIFT_LINE = re.compile(r"^SHIFT (\d+) ([01xzXZ]{9}) ([01xzXZ]{9})$")
 BUFFER_CELL = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf\w+|dlygate\w+|dlymetal\w+)_\d+$")
-INVERTER_CELL = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+INVERTER_CELL = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 SYNCHRONIZER_FIRST = re.compile(r"\.first_stage(\$|$)")
 
 
