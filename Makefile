@@ -355,6 +355,16 @@ stage-margins: $(FLOW_DIR)/final.def
 layout-figures: $(FLOW_DIR)/final.def
 	python3 scripts/report_layout_figures.py --self-test --reports $(FLOW_DIR)/reports
 
+# Small picture of the final layout for the README, committed as runs/layout.png
+.PHONY: layout-picture
+
+layout-picture: $(FLOW_DIR)/final.def
+	env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) LAYOUT_DEF=$(FLOW_DIR)/final.def \
+	  LAYOUT_IMAGE=runs/layout.png LAYOUT_IMAGE_WIDTH=800 \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(FLOW_DIR)/reports/layout_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/reports/layout_picture.log; exit 1; }
+	test -s runs/layout.png
+
 # Placement of each unit on the final layout, read from the DEF by OpenROAD
 .PHONY: unit-placement
 OWN_CHECKS += unit-placement
