@@ -451,6 +451,13 @@ about 0.5 ns of setup and 0.8 ns of clock-to-output, less 5%, leaves about
 10.8 ns for the two cells. The backtrace's slot update is the other one-cycle
 loop. An SRAM read leaves about 5 ns from valid data to the capture register.
 
+The SRAM view is typical only and characterized at input transitions up to
+0.04 ns, which no cell drives into a macro pin, so every SRAM arc is read
+beyond its table. Every SRAM input (clocks, chip selects, write enable,
+address, data in and mask) is held to 0.15 ns at ss, the clock tree's own
+bound, by a limit in the run-time copy of the view, which repair meets. The
+SRAM arcs also carry twice the cells' derate (10%).
+
 Test
 ----
 
@@ -506,9 +513,10 @@ or a failing test.
 Floorplan
 ---------
 
-The figures in this and the following sections are those of run R06 in the
-Cringle-SM runs record, the signed-off layout of commit ``5f7fbbf``, unless
-another run is named.
+The figures in this and the following sections name the run of the
+Cringle-SM runs record that they come from: R06, the layout signed off at
+commit ``5f7fbbf``, or R07, the layout of the closure fixes, which has the
+same floorplan and grid.
 
 ``flow/floorplan.tcl`` takes the outline above and places the six macros in
 three stacks of two. The left-image macros form a west column and the
@@ -677,43 +685,43 @@ east column and south of the stack, and left the space between the west
 column and the pointer stack nearly empty, as the layout picture at the top
 of the Cringle-SM README shows.
 
-=====================  ======  ========  ============  ================  ================
-unit                   cells   um2       centre, um    90% in x, um      90% in y, um
-=====================  ======  ========  ============  ================  ================
-``u_array``            21,454  182,950   1673, 868     1256 to 1937      469 to 1399
-``u_gate``             16,190  159,529   1640, 327     1163 to 1932      110 to 513
-``u_backtrace``        5,408   58,130    1166, 427     995 to 1340       34 to 728
-``u_right_bucketer``   1,224   13,882    1745, 441     1085 to 2375      317 to 722
-clock tree             597     12,562    1472, 579     907 to 2018       143 to 1201
-``u_left_bucketer``    1,014   11,669    805, 436      319 to 1056       331 to 660
-``u_ring``             473     6,491     1290, 347     940 to 1369       233 to 730
-``u_right_odd``        543     5,410     2261, 834     1913 to 2691      371 to 1351
-``u_right_even``       523     5,092     2235, 554     1921 to 2687      339 to 820
-``u_left_even``        373     3,366     525, 603      31 to 923         341 to 836
-``u_left_odd``         307     3,018     556, 866      28 to 925         671 to 1323
-``u_pointer_low``      238     2,221     1191, 934     983 to 1714       733 to 1195
-``u_pointer_high``     200     1,948     1159, 1181    984 to 1715       937 to 1666
-``u_core_reset``       21      278       1250, 774     999 to 1835       214 to 1631
-``u_sequencer``        25      272       1110, 379     1093 to 1124      360 to 393
-``u_ring_reset``       15      223       1035, 799     910 to 1151       635 to 1171
-=====================  ======  ========  ============  ================  ================
+====================  ======  =======  ==========  ============  ============
+unit                  cells   um2      centre, um  90% in x, um  90% in y, um
+====================  ======  =======  ==========  ============  ============
+``u_array``           21,369  182,937  1673, 868   1257 to 1936  466 to 1399
+``u_gate``            16,140  160,257  1638, 326   1160 to 1932  110 to 513
+``u_backtrace``       5,398   57,847   1166, 424   995 to 1342   34 to 728
+``u_right_bucketer``  1,247   13,669   1802, 432   1082 to 2401  303 to 722
+``u_left_bucketer``   1,110   12,022   754, 438    201 to 1057   341 to 673
+clock tree            542     10,250   1497, 536   920 to 1963   107 to 1201
+``u_ring``            480     6,477    1293, 352   945 to 1370   233 to 752
+``u_right_odd``       592     5,570    2268, 866   1910 to 2692  371 to 1359
+``u_right_even``      506     5,019    2248, 575   1924 to 2688  360 to 828
+``u_left_odd``        352     3,141    523, 934    31 to 917     660 to 1334
+``u_left_even``       320     3,095    574, 633    34 to 921     377 to 834
+``u_pointer_low``     262     2,512    1218, 925   979 to 1720   730 to 1195
+``u_pointer_high``    231     2,083    1170, 1252  990 to 1746   953 to 1669
+``u_core_reset``      22      295      1310, 828   900 to 1835   216 to 1699
+``u_sequencer``       24      268      1105, 380   1090 to 1119  360 to 393
+``u_ring_reset``      12      166      1054, 783   912 to 1180   638 to 1171
+====================  ======  =======  ==========  ============  ============
 
-The figures are for R06 (commit ``5f7fbbf``), from its final database, as
-``scripts/report_unit_placement.tcl`` reports them. Macros, taps, fillers,
+The figures are for R07, from its final DEF, as
+``scripts/report_unit_placement.tcl`` reports them (``make unit-placement``). Macros, taps, fillers,
 decaps and antenna diodes are left out. After synthesis only the registers,
 clock gates and macros keep their unit's name, so every other cell takes the
 unit of most of its neighbours on signal nets of up to 64 pins, pass by pass
-outward from the registers. The 597 cells that no signal net reaches, which
-the script lists as ``no unit``, are the 585 clock-tree buffers and the 12
+outward from the registers. The 542 cells that no signal net reaches, which
+the script lists as ``no unit``, are the 530 clock-tree buffers and the 12
 SRAM clock delays. The 90% range is the 5th to the 95th percentile of the cell
 centres. To repeat it on a layout, run the script with
 ``TECH_DIR=build/tech``, ``LAYOUT_ODB`` set to the database (or ``LAYOUT_DEF``
 to its DEF, for a tool that cannot read the database's schema) and
 ``UNIT_PLACEMENT_REPORT`` set to the output file.
 
-This placement is accepted because R06 signs off with +1.225 ns of setup
+This placement is accepted because R07 signs off with +1.775 ns of setup
 slack, every stage met its margin, global routing ends without overflow and
-the static drop is 0.26% (an estimate). It costs long wires in two places,
+the static drop is 0.25% (an estimate). It costs long wires in two places,
 both covered. The left-image reads leave the west channel at x = 733 um and
 reach the gate beyond x = 1163 um through registered transport stages, and the
 ring sits 1360 um south of its pins, which have 45 ns of the ``ring_clk``
@@ -750,27 +758,27 @@ met1:
 ==================================================  ===================
 quantity                                            value
 ==================================================  ===================
-power of the workload, R06, estimate                84.4 mW
-of which standard cells                             41.4 mW
+power of the workload, R07, estimate                82.8 mW
+of which standard cells                             39.8 mW
 of which SRAMs from their typical view              6 x 4.18 mW
 of which 3 mW per SRAM, added by the analysis       6 x 3 mW
-current of each rail at 1.80 V                      46.9 mA
+current of each rail at 1.80 V                      46.0 mA
 met5 straps of each net                             62
-current of one strap                                0.757 mA
+current of one strap                                0.742 mA
 resistance of one strap, 0.0285 x 2701.58 / 1.6     48.1 ohm
-drop, load spread along the strap (I R / 8)         4.55 mV, 0.25%
-drop, whole load at the strap's middle (I R / 4)    9.10 mV, 0.51%
+drop, load spread along the strap (I R / 8)         4.46 mV, 0.25%
+drop, whole load at the strap's middle (I R / 4)    8.92 mV, 0.50%
 met4 between met5 straps, 7.6 uA on 0.80 ohm        0.8 uV
 met1 rail between met4 straps, 0.76 uA on 7.1 ohm   0.7 uV
 limit, 3% of 1.80 V                                 54 mV
-analysed in R06, estimate, ``VPWR`` and ``VGND``    4.68 mV (0.26%),
-                                                    4.50 mV (0.25%)
+analysed in R07, estimate, ``VPWR`` and ``VGND``    4.55 mV (0.25%),
+                                                    4.35 mV (0.24%)
 ==================================================  ===================
 
 Both ends of every strap are fed, so the even load gives I R / 8 at the
 middle. The met5 straps carry nearly the whole drop, and the even-load figure
-comes within 3% of the analysed one. The worst point of R06 lies at
-(1513, 405) um, in the gathered logic near the middle of the straps. The grid
+comes within 2% of the analysed one. The worst point of R07 lies at
+(1492, 367) um, in the gathered logic near the middle of the straps. The grid
 meets the limit twelve times over, or six times with the whole load at
 mid-strap, so the drop alone would allow met5 straps several times farther
 apart. At 27.2 um each SRAM ring is crossed by 15 straps of each net, and the
@@ -801,20 +809,34 @@ SRAM clock pins are sinks of the ``core_clk`` tree like the registers.
 Five ``sky130_fd_sc_hd__sdlclkp_4`` gates behind ``clock_gate`` each drive a
 subtree:
 
-===================================  ==========  ===============  ==============
-gate                                 clock       register pins    tree buffers
-===================================  ==========  ===============  ==============
-``u_array.u_clock_gate``             core_clk    2831             141
-``u_backtrace.u_clock_gate``         core_clk    1120             65
-``u_gate.u_configuration_gate``      core_clk    40               4
-``u_ring.u_pending_gate``            core_clk    40               4
-``u_ring.u_held_gate``               ring_clk    40               5
-===================================  ==========  ===============  ==============
+===================================  ==========  ===============
+gate                                 clock       register pins
+===================================  ==========  ===============
+``u_array.u_clock_gate``             core_clk    2831
+``u_backtrace.u_clock_gate``         core_clk    1120
+``u_gate.u_configuration_gate``      core_clk    40
+``u_ring.u_pending_gate``            core_clk    40
+``u_ring.u_held_gate``               ring_clk    40
+===================================  ==========  ===============
 
 The rest of ``core_clk`` reaches 3191 register pins and the 12 SRAM clock
-pins, the rest of ``ring_clk`` 63 register pins. In R06 the builder inserted
-585 buffers, 568 in ``core_clk`` over at most 17 levels and 17 in ``ring_clk``
-over 8, 430 of them ``clkbuf_16``.
+pins, the rest of ``ring_clk`` 63 register pins.
+
+The builder taps every sink at the full depth of its tree, clock gates
+included, and then delays the shallower branches to match the deepest. With
+one copy of each gate, the ``core_clk`` tree of R06 reached the array's gate
+after 2.3 ns at ss, through the root buffer beside the pin and seven levels
+of the tree, and the gated branch below it took 2.2 ns more. Every ungated
+register then waited behind a chain of up to eight single-fanout buffers,
+about 1.7 ns, so that the whole tree arrived at 4.47 to 4.67 ns. The builder
+is therefore allowed to copy clock gates (the layout tool's option in
+``tools/layout_hooks.tcl``). It then splits each of the three 40-register
+gates into two and taps the two large gates higher in the tree. On the same
+placement, the array's gate is reached after 1.57 ns at ss instead of 2.11 ns
+and the backtrace's after 1.81 ns instead of 2.75 ns, and the tree as built
+arrives at 3.29 to 3.47 ns instead of 4.09 to 4.24 ns. A copy is the same
+cell with the same enable and test enable as the RTL's gate, and the
+sign-off's netlist proof covers the copies.
 
 The targets come from these figures:
 
@@ -824,7 +846,7 @@ The targets come from these figures:
 - The sign-off allows at most 150 ps of clock slew and checks it at the
   typical corner too, while the builder sees only the slow corner. Built to
   0.2 ns there, 72 leaves of the gated array clock reached 152 ps at the
-  typical corner once routed. At 0.15 ns the worst is 112 ps (R06).
+  typical corner once routed. At 0.15 ns the worst is 114 ps (R07).
 - The ring sits in the south of the core, about 1360 um from its clock pin,
   and a buffer every 600 um keeps that branch within the slew bound once it
   is routed.
@@ -838,29 +860,35 @@ its wrapper, at both corners. The flow aims at 0.1 ns later, so that routing
 cannot turn the lag into a lead. After the tree is built, and again on the
 global routes, ``delay_sram_clocks`` puts one clock cell beside each pin that
 lags by less and lengthens it step by step (``clkbuf_2``, then
-``clkdlybuf4s15_1``, ``s18``, ``s25`` and ``s50``). In R06 every one of the 12
-pins has one, eight ``clkdlybuf4s15_1``, two ``s18`` and two ``s25``.
-``scripts/check_sram_clock_order.py`` holds every layout to the rule, and the
-worst pin of R06 lags by 0.109 ns at the fast corner. The lag lengthens the
-read paths, by up to 0.52 ns at the slow corner in R06.
+``clkdlybuf4s15_2``, ``s18``, ``s25`` and ``s50``). The double-drive delay
+cells keep the SRAM clock pins within the 0.15 ns that every SRAM input is
+held to (see `Timing`_); the single-drive ones of R06 gave up to 0.22 ns.
+In R07 every one of the 12 pins has one, eight ``clkdlybuf4s15_2`` and four
+``clkdlybuf4s25_2``, and the worst pin lags by 0.096 ns at the fast corner.
+``scripts/check_sram_clock_order.py`` holds every layout to
+the rule.
 
 Insertion delay and skew over the register clock pins, SRAM pins left out,
-with late arrivals at ss, 1.60 V, 100 C and early ones at ff, -40 C, 1.95 V:
+with late arrivals at ss, 1.60 V, 100 C and early ones at ff, -40 C, 1.95 V,
+derates included, as the final stage reports them:
 
-=========  ======  ======  ====================  ========
-clock      corner  pins    insertion delay, ns   skew, ns
-=========  ======  ======  ====================  ========
-core_clk   slow    7222    4.467 to 4.670        0.204
-core_clk   fast    7222    1.475 to 1.548        0.073
-ring_clk   slow    103     2.663 to 2.683        0.019
-ring_clk   fast    103     0.873 to 0.895        0.022
-=========  ======  ======  ====================  ========
+========  ======  ====  ===================  ========
+clock     corner  pins  insertion delay, ns  skew, ns
+========  ======  ====  ===================  ========
+core_clk  slow    7222  3.489 to 3.675       0.186
+core_clk  fast    7222  1.160 to 1.223       0.064
+ring_clk  slow    103   2.417 to 2.437       0.020
+ring_clk  fast    103   0.796 to 0.825       0.029
+========  ======  ====  ===================  ========
 
-These figures are those of R06 (commit ``5f7fbbf``), routed and extracted,
-as the final stage writes them to ``build/flow/reports/final_clocks.rpt``.
-The targets above apply to the tree as built, before routing. The sign-off's
-clocks check measures skew and latency in its own way, so its figures in the
-runs record differ from these.
+These figures are those of R07, routed and extracted, as the final
+stage writes them to ``build/flow/reports/final_clocks.rpt``; R06's were
+4.467 to 4.670 ns (skew 0.204 ns) for ``core_clk`` at ss and 2.663 to
+2.683 ns for ``ring_clk``. The targets above apply to the tree as built,
+before routing. The sign-off's clocks check measures skew and latency in its
+own way, over the registers at the ports, so its figures in the runs record
+differ from these. The integration notes give the nominal insertion delay at
+each of the three corners.
 
 Stage margins
 -------------

@@ -87,10 +87,16 @@ script                                  what it holds
 ``scripts/check_stage_margins.py``      every stage meets its own margin
 ``scripts/check_floorplan.py``          core aspect and utilization, macro places and
                                         orientations, keep-outs, pin sides, chains, layers
+``scripts/check_views.py``              every hand-off view reads back in a fresh session;
+                                        ports and supplies alike in the LEF, the models and
+                                        the netlist; the slow model within 10 ps of the
+                                        layout's own timing on 12 port arcs
 ======================================  ===================================================
 
 Each of them is run once more on inputs that it must reject (``--self-test``
-or a built-in bad case), and fails when it cannot read an input. The block is
+or a built-in bad case), and fails when it cannot read an input. The scan
+trace once stopped at a ``bufinv_8`` that repair had put on a chain, although
+the simulated shift was right; it now follows that inverting buffer (R07). The block is
 one flat level, so its sign-off timing is already flat and no separate flat
 timing script is needed.
 
@@ -160,6 +166,14 @@ Not checked
   structure, and the assertions above hold the handshake on the held
   configuration in simulation, at the bench's two clock periods.
 - The SRAMs have a typical view only, so power, static drop and the SRAM read
-  paths at ss and ff rest on it with a 10% derate, and are estimates.
+  paths at ss and ff rest on it with a 10% derate, and are estimates. The
+  view is characterized at input transitions up to 0.04 ns, so every SRAM
+  setup, hold and clock-to-output is read beyond its table. The SRAM inputs
+  are held to 0.15 ns at ss, and the worst in R07 is 0.140 ns at ss (clock
+  pins) and 0.057 ns at ff, against 0.469 ns and 0.201 ns in R06.
 - Glitch power is left out of the power figure.
-- The kit's density rules were not run.
+- The kit's density rules were not run, and the block ships without fill.
+- The global-route estimate overstates the capacitance of short nets, which
+  leaves the 200 worst endpoints 0.165 ns pessimistic on average and at most
+  0.338 ns off their extracted slack in R07, against the limit of 0.4 ns. The
+  flow has no setting that removes this part (R07).

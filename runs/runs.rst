@@ -15,6 +15,7 @@ R02    a36e6ea   detail place     +0.661    0      n/a       n/a       n/a      
 R04    befed74   sign-off         +1.776    0      +0.118    0         21 (npc.2)  492,043
 R06    ac7b95a   sign-off         +1.794    0      +0.093    0         0           478,440
 R06    5f7fbbf   sign-off         +1.225    0      +0.079    0         0           467,078
+R07    d2038c9   sign-off         +1.775    0      +0.072    0         0           465,657
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
@@ -23,7 +24,9 @@ their real capacity; the global router's adjusted capacity was exceeded on
 six edges by one track each, all with free tracks. The DRC column of a
 sign-off run is the kit's KLayout deck on the GDS; the router's own check
 found no violation in any run. The R06 run at ``ac7b95a`` failed only the
-clock slew at the typical corner; the one at ``5f7fbbf`` is signed off.
+clock slew at the typical corner; the one at ``5f7fbbf`` is signed off. R07
+is the layout of release 1.0, with the SRAM inputs held to 0.15 ns, copied
+clock gates and less met1 and met2 held back in global routing.
 
 Records:
 
@@ -33,3 +36,4 @@ Records:
 - R04 First routed layout and whole sign-off run
 - R05 Wire RC fitted to extraction
 - R06 Signed-off layout
+- R07 Closure: SRAM input slew, clock insertion delay and RC correlation

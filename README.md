@@ -11,40 +11,56 @@ a serial register ring in a 10 MHz clock domain.
 
 ![Routed layout](runs/layout.png)
 
-## Targets and results
+## Release 1.0
 
-The figures come from the whole sign-off run on the layout of commit
-`5f7fbbf` (record R06 in `runs/`), which ended in **SIGNOFF PASS**, and from
-the project's own checks on the same layout. Power and static drop rest on
+Release 1.0 is the first hand-off of `cringle_sm` to chip integration. Its
+figures come from the layout of record R07 in `runs/`, built at commit
+`d2038c9`, on which the whole sign-off run ended in **SIGNOFF PASS** and every
+check of the project passed. Later commits of the release change only
+comments, documents and the scan trace script. Power and static drop rest on
 the SRAMs' typical-only view and are estimates.
 
-| target | limit | result |
-|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 13.333 ns | +1.225 ns |
-| hold at ff, 50 ps uncertainty | slack >= 0 | +0.079 ns |
-| scan shift at 25 MHz | slack >= 0 | +16.23 ns setup, +0.079 ns hold |
-| row interval, full rows back to back | <= 300 cycles | 284 cycles (bench `back_to_back`) |
-| row latency, last point in to last match out | <= 640 cycles | 581 cycles (bench `workload`, `back_to_back`) |
-| size | about 36,000 cells, B from 16 to 32 | B = 27, 36,514 cells synthesized |
-| macros | six 512x32 SRAMs, >= 1.70 mm2 | 1,707,231 um2 |
-| outline | 1.6:1 at 45% starting utilization | 2701.58 x 1689.12 um core, 45.0% at freeze, 48.7% placed |
-| pins | streams and matches south, ring and scan north | held by `scripts/check_floorplan.py` |
-| routing layers | signals met1 to met4, power met4 and met5 | as built, routing check passes |
-| static IR drop per rail, 3 mW per SRAM | <= 3% | 0.26% (estimate), fed at the met5 strap ends |
-| global-route C against extraction, per layer | within 10% | worst 3.7% (met3) |
-| 200 worst endpoints, global route against extraction | within 0.4 ns | worst 0.365 ns |
-| every stage meets its own margin | 0 misses | 0 misses |
-| SRAM clock no earlier than its capture registers | lead <= 0 | -0.109 ns |
-| DRC (KLayout deck), LVS, antennas | clean | 0 markers, pass, pass |
-| coverage of lines and branches | >= 90% | 99.7% and 99.0% |
-| mutants caught, all and control | >= 85% and 70% | 27 of 30 and 18 of 20 in CI's draw |
-| scan chains | 8 in core_clk, 1 in ring_clk | 9 of 9 shift correctly |
-| control outputs after reset | never unknown | 0 unknown, RTL and netlist |
+| target | limit | result | run |
+|---|---|---|---|
+| core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 13.333 ns | +1.775 ns | R07 sign-off |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.072 ns | R07 sign-off |
+| scan shift at 25 MHz | slack >= 0 | +15.63 ns setup, +0.072 ns hold | R07 sign-off |
+| row interval, full rows back to back | <= 300 cycles | 284 cycles (bench `back_to_back`) | R07 sign-off, bench |
+| row latency, last point in to last match out | <= 640 cycles | 581 cycles (bench `workload`, `back_to_back`) | R07 sign-off, bench |
+| size | about 36,000 cells, B from 16 to 32 | B = 27, 36,514 cells synthesized | R07 sign-off |
+| macros | six 512x32 SRAMs, >= 1.70 mm2 | 1,707,231 um2 | R07 sign-off |
+| outline | 1.6:1 at 45% starting utilization, die of RTL freeze | 2721.82 x 1710.88 um die, 45.0% at freeze, 48.6% placed | R07 sign-off |
+| pins | streams and matches south, ring and scan north | held by `scripts/check_floorplan.py` | CI |
+| routing layers | signals met1 to met4, power met4 and met5 | as built, routing check passes | R07 sign-off |
+| static IR drop per rail, 3 mW per SRAM | <= 3% | 0.25% (estimate), fed at the met5 strap ends | R07 sign-off |
+| clock insertion delay, core_clk at ss | as short as the tree allows | 3.43 ns mean at the port registers (4.38 ns in R06) | R07 sign-off |
+| SRAM input slew at ss | <= 0.15 ns (own limit, view ends at 0.04 ns) | 0.140 ns | R07 final stage |
+| global-route C against extraction, per layer | within 10% | worst 7.5% (met4) | R07 own checks |
+| 200 worst endpoints, global route against extraction | within 0.4 ns | worst 0.338 ns | R07 own checks |
+| every stage meets its own margin | 0 misses | 0 misses | R07 own checks |
+| SRAM clock no earlier than its capture registers | lead <= 0 | -0.096 ns | R07 final stage |
+| DRC (KLayout deck), LVS, antennas | clean | 0 markers, pass, pass | R07 sign-off |
+| hand-off views read back | no error, ports and supplies alike | pass, 26 broken copies caught | R07 `make views` |
+| coverage of lines and branches | >= 90% | 99.7% and 99.0% | R07 sign-off |
+| mutants caught, all and control | >= 85% and 70% | 27 of 30 and 18 of 20 in CI's draw | R07 sign-off |
+| scan chains | 8 in core_clk, 1 in ring_clk | 9 of 9 shift correctly | R07 own checks |
+| control outputs after reset | never unknown | 0 unknown, RTL and netlist | R07 own checks |
 
-The block is signed off: the sign-off command passed whole, and every
-script of the project passed on the same layout. What remains open is listed
-in `doc/verification.rst` (a mutant that no test of the block reaches,
-metastability, glitch power and the density rules left unchecked).
+Closed in this release, on top of the signed-off layout of R06: the
+specification now holds the floorplan, pins, placement, power grid, clock
+trees and stage margins with their derivations; every SRAM input is held to
+0.15 ns of slew; the clock tree is 0.95 ns shorter at ss; the global router
+keeps the RC correlation within its limit; the held configuration's crossing
+is checked by assertions in every testbench run; and `make views` reads every
+view back. R07 records the three changes that reached the layout.
+
+Open, and listed in `doc/verification.rst`: a mutant that no test of the
+block reaches; metastability is not simulated; glitch power is left out; the
+SRAM paths, power and drop rest on a typical-only view read beyond its
+0.04 ns slew range; the density rules were not run and the block ships
+without fill; the endpoint correlation keeps a known pessimism of about
+0.15 ns on short nets, with 0.06 ns of room; and the placer does not follow
+the planned west-to-east strip.
 
 ## RTL freeze
 
@@ -57,7 +73,8 @@ needs a reason from a report, a review or a failing test.
 ## Documents
 
 - `doc/specification.rst`: the plan of record, with the algorithm, clocking,
-  budgets, floorplan and outline.
+  budgets, outline, floorplan, pins, placement, power grid, clock trees and
+  stage margins.
 - `doc/interface.rst`: ports, pin order, transfers, the register ring and the
   outcome wherever requests meet.
 - `doc/integration.rst`: what chip integration needs.
@@ -97,5 +114,6 @@ Other targets:
 | `make place` | floorplan to detailed placement in `build/flow` |
 | `make route` | clock tree, global and detailed routing |
 | `make final` | final database, DEF, netlist, SPEF per corner, GDS and picture |
-| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, each read back |
 | `make signoff` | everything from a clean checkout, then the sign-off command and the project's own checks |
+| `make layout-picture` | the picture at the top of this page, `runs/layout.png`, from the final layout |
