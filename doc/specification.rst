@@ -968,19 +968,24 @@ values of its own makes the global-route estimate fall back to gcell centres,
 0.7 ns more pessimistic at the worst endpoint. met5 keeps the kit's value,
 since it carries only the supplies.
 
-=======================  ==========  ==========  ============  ===============
-layer                    ohm per um  fF per um   kit values    fitted, R06
-=======================  ==========  ==========  ============  ===============
-met1                     1.745       0.1743      +1.6%         -2.3%
-met2                     1.709       0.1364      +11.6%        +2.1%
-met3                     0.238       0.1510      +32.6%        +3.7%
-met4                     0.234       0.2103      -17.3%        -1.2%
-worst of 200 endpoints                           0.414 ns      0.365 ns
-=======================  ==========  ==========  ============  ===============
+=======================  ==========  ==========  ============  ============  ============
+layer                    ohm per um  fF per um   kit values    fitted, R06   fitted, R07
+=======================  ==========  ==========  ============  ============  ============
+met1                     1.745       0.1743      +1.6%         -2.3%         -2.1%
+met2                     1.709       0.1364      +11.6%        +2.1%         +3.6%
+met3                     0.238       0.1510      +32.6%        +3.7%         +3.4%
+met4                     0.234       0.2103      -17.3%        -1.2%         -7.5%
+worst of 200 endpoints                           0.414 ns      0.365 ns      0.338 ns
+=======================  ==========  ==========  ============  ============  ============
 
-The last two columns are the global-route estimate's error against
+The last three columns are the global-route estimate's error against
 extraction, for each layer's capacitance and for the slack of the 200 worst
 endpoints. The kit values were measured on the layout that the fit was made
-from, the fitted values on the layout of R06, which the fit never saw (R05).
-The limits are 10% a layer and 0.4 ns, so the endpoint figure has 0.035 ns to
-spare. A layout that departs further from the fitting one may need a refit.
+from, the fitted values on the layouts of R06 and R07, which the fit never
+saw (R05). The limits are 10% a layer and 0.4 ns. In R07 global routing
+holds back less of met1 and met2, so fewer short nets go to met4 and its
+estimate now reads 7.5% low; the table was not refitted, since every layer
+stays within the limit. The endpoints keep about 0.15 ns of pessimism from
+short nets, which the estimate counts longer than they are routed (R07), so
+the endpoint figure has 0.062 ns to spare. A layout that departs further
+from the fitting one may need a refit.
