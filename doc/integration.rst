@@ -75,10 +75,11 @@ from the mean arrival of ``core_clk`` at the port registers, so the chip must
 balance the front-end's clock against that mean arrival. The ring ports have
 45 ns of the ``ring_clk`` period, the scan ports 40% of their clock's period.
 
-Insertion delay from each clock pin to the register clock pins, SRAM pins
-left out, nominal and without the on-chip variation derates. The port
-registers' mean is the sign-off's measure, with its derates, from which the
-port budgets count.
+The table gives the insertion delay from each clock pin to the register
+clock pins, SRAM pins left out, nominal and without the on-chip variation
+derates. The last column is the sign-off's mean arrival at the registers on
+port paths (its ``clock_arrival`` figure), from which the port budgets
+count.
 
 ============  ===============  =========  ========  ============  ========  ========================
 clock         corner           least, ns  mean, ns  greatest, ns  skew, ns  port registers' mean, ns
@@ -91,8 +92,8 @@ clock         corner           least, ns  mean, ns  greatest, ns  skew, ns  port
 ``ring_clk``  ff 1.95 V -40 C  0.812      0.830     0.842         0.031     0.869
 ============  ===============  =========  ========  ============  ========  ========================
 
-The figures come from R07 (the layout of release 1.0), as ``make views`` writes them to
-``build/views/cringle_sm_CORNER_clocks.rpt``. A front-end that abuts the
+The figures come from R07, the layout of release 1.0, as ``make views``
+writes them to ``build/views/cringle_sm_CORNER_clocks.rpt``. A front-end that abuts the
 south edge must deliver its own stream and match registers' clock at the
 port registers' mean of the same corner. The specification (Clock trees)
 gives the tree's structure.
