@@ -16,6 +16,7 @@ R04    befed74   sign-off         +1.776    0      +0.118    0         21 (npc.2
 R06    ac7b95a   sign-off         +1.794    0      +0.093    0         0           478,440
 R06    5f7fbbf   sign-off         +1.225    0      +0.079    0         0           467,078
 R07    d2038c9   sign-off         +1.775    0      +0.072    0         0           465,657
+R08    f2579b4   release          +1.775    0      +0.072    0         0           465,657
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
@@ -26,7 +27,9 @@ sign-off run is the kit's KLayout deck on the GDS; the router's own check
 found no violation in any run. The R06 run at ``ac7b95a`` failed only the
 clock slew at the typical corner; the one at ``5f7fbbf`` is signed off. R07
 is the layout of release 1.0, with the SRAM inputs held to 0.15 ns, copied
-clock gates and less met1 and met2 held back in global routing.
+clock gates and less met1 and met2 held back in global routing. R08 is the
+release run, which rebuilt R07 from a clean clone and passed both the whole
+sign-off run and its release bars.
 
 Records:
 
@@ -37,3 +40,4 @@ Records:
 - R05 Wire RC fitted to extraction
 - R06 Signed-off layout
 - R07 Closure: SRAM input slew, clock insertion delay and RC correlation
+- R08 Release 1.0 run

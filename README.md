@@ -14,11 +14,14 @@ a serial register ring in a 10 MHz clock domain.
 ## Release 1.0
 
 Release 1.0 is the first hand-off of `cringle_sm` to chip integration. Its
-figures come from the layout of record R07 in `runs/`, built at commit
-`d2038c9`, on which the whole sign-off run ended in **SIGNOFF PASS** and every
-check of the project passed. Later commits of the release change only
-comments, documents and the scan trace script. Power and static drop rest on
-the SRAMs' typical-only view and are estimates.
+release commit is `f2579b4`. Its figures come from the layout of record R07
+in `runs/`, built at commit `d2038c9`, on which the whole sign-off run ended
+in **SIGNOFF PASS** and every check of the project passed; the commits after
+it change only comments, documents and the scan trace script. The release
+run (R08) rebuilt the block from a clean clone of `f2579b4`: `make signoff`
+and `signoff run --release` both ended in **SIGNOFF PASS**, with every figure
+below as it stands. Power and static drop rest on the SRAMs' typical-only
+view and are estimates.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -40,7 +43,7 @@ the SRAMs' typical-only view and are estimates.
 | every stage meets its own margin | 0 misses | 0 misses | R07 own checks |
 | SRAM clock no earlier than its capture registers | lead <= 0 | -0.096 ns | R07 final stage |
 | DRC (KLayout deck), LVS, antennas | clean | 0 markers, pass, pass | R07 sign-off |
-| hand-off views read back | no error, ports and supplies alike | pass, 26 broken copies caught | R07 `make views` |
+| hand-off views read back | no error, ports and supplies alike | pass, 26 broken copies caught | R07 and R08 `make views` |
 | coverage of lines and branches | >= 90% | 99.7% and 99.0% | R07 sign-off |
 | mutants caught, all and control | >= 85% and 70% | 27 of 30 and 18 of 20 in CI's draw | R07 sign-off |
 | scan chains | 8 in core_clk, 1 in ring_clk | 9 of 9 shift correctly | R07 own checks |
@@ -52,7 +55,7 @@ trees and stage margins with their derivations; every SRAM input is held to
 0.15 ns of slew; the clock tree is 0.95 ns shorter at ss; the global router
 keeps the RC correlation within its limit; the held configuration's crossing
 is checked by assertions in every testbench run; and `make views` reads every
-view back. R07 records the three changes that reached the layout.
+view back. R07 records the three changes that reached the layout, R08 the release run.
 
 Open, and listed in `doc/verification.rst`: a mutant that no test of the
 block reaches; metastability is not simulated; glitch power is left out; the
