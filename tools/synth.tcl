@@ -12,6 +12,7 @@ set out_dir [setting SYNTH_DIR build/synth]
 set sdc_file [setting SDC constraints/cringle_sm_func.sdc]
 set rtl_files [setting RTL_FILES [lsort [glob rtl/*.sv]]]
 set band [setting BAND ""]
+set defines [setting RTL_DEFINES ""]
 set threads [setting THREADS 8]
 set stage_margin_ns [setting STAGE_MARGIN_NS 0.0]
 set free_test_inputs 0
@@ -44,12 +45,19 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs {core_rst_n ring_rst_n}
 
-# Read the RTL
-if {$band ne ""} {
-  read_rtl -top cringle_sm -parameter BAND=$band {*}$rtl_files
-} else {
-  read_rtl -top cringle_sm {*}$rtl_files
+# Read the RTL, with the run's defines (NAME or NAME=VALUE, space-separated)
+set read_options {}
+foreach define $defines {
+  if {[string first = $define] < 0} {
+    append define =1
+  }
+  lappend read_options -define $define
 }
+if {$band ne ""} {
+  lappend read_options -parameter BAND=$band
+}
+puts "synth: defines [expr {$defines eq {} ? {none} : $defines}]"
+read_rtl -top cringle_sm {*}$read_options {*}$rtl_files
 link_design cringle_sm
 
 # Keep the clock gates
