@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--tech", default="build/tech", help="technology set-up")
     parser.add_argument("--out", default="build/eqcheck", help="work folder")
     parser.add_argument("--band", default="", help="BAND of the top, if not the RTL's")
+    parser.add_argument("--define", action="append", default=[], help="RTL define, NAME or NAME=VALUE")
     parser.add_argument("--threads", default="8")
     parser.add_argument("--budget", default="1500", help="wall-clock budget in seconds")
     options = parser.parse_args()
@@ -82,6 +83,10 @@ def main():
                "--findings", str(inputs / "reference.findings"), "-o", str(inputs / "reference.v")]
     if options.band:
         command += ["-G", f"BAND={options.band}"]
+    for define in options.define:
+        command += ["-D", define]
+    if options.define:
+        report(f"defines {' '.join(options.define)}")
     result = subprocess.run(command + [os.path.abspath(f) for f in options.rtl])
     if result.returncode != 0:
         fail(f"the reference could not be written (gatesyn ref exit {result.returncode})", 4)
