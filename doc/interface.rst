@@ -114,10 +114,10 @@ pulsing ``ring_capture`` and shifting 45 bits out, bit 0 first on
 bits    field                        reset    access  meaning
 ======  ===========================  =======  ======  ==========================================
 8:0     ``disparity_min``            0        rw      least disparity, whole pixels
-17:9    ``disparity_max``            64       rw      largest disparity, whole pixels
-22:18   ``orientation_tolerance``    4        rw      largest orientation difference of a pair
+17:9    ``disparity_max``            96       rw      largest disparity, whole pixels
+22:18   ``orientation_tolerance``    3        rw      largest orientation difference of a pair
 33:23   ``gradient_tolerance``       2047     rw      largest gradient difference of a pair
-39:34   ``occlusion_penalty``        24       rw      penalty of an occluded or skipped point
+39:34   ``occlusion_penalty``        20       rw      penalty of an occluded or skipped point
 40      ``clear_status``             0        w       1 clears the four status flags
 41      ``left_overflow``            0        r       a left row had more than 256 points
 42      ``right_overflow``           0        r       a right row had more than 256 points

@@ -243,10 +243,10 @@ The register ring holds a 45-bit shift register between ``ring_sdi`` and
 bits    field                        reset    meaning
 ======  ===========================  =======  ===================================
 8:0     ``disparity_min``            0        least disparity, whole pixels
-17:9    ``disparity_max``            64       largest disparity, whole pixels
-22:18   ``orientation_tolerance``    4        largest ``odiff`` of a pair
+17:9    ``disparity_max``            96       largest disparity, whole pixels
+22:18   ``orientation_tolerance``    3        largest ``odiff`` of a pair
 33:23   ``gradient_tolerance``       2047     largest ``gdiff`` of a pair
-39:34   ``occlusion_penalty``        24       ``P``
+39:34   ``occlusion_penalty``        20       ``P``
 40      ``clear_status``             0        1 clears the sticky flags
 41      ``left_overflow``            0        status, read only
 42      ``right_overflow``           0        status, read only
@@ -989,3 +989,18 @@ stays within the limit. The endpoints keep about 0.15 ns of pessimism from
 short nets, which the estimate counts longer than they are routed (R07), so
 the endpoint figure has 0.062 ns to spare. A layout that departs further
 from the fitting one may need a refit.
+
+History
+-------
+
+=======  ===============================================================================
+release  change
+=======  ===============================================================================
+1.0      first release
+1.1      reset values of ``disparity_max`` (64 to 96), ``orientation_tolerance`` (4 to 3)
+         and ``occlusion_penalty`` (24 to 20); no other change of function
+=======  ===============================================================================
+
+Release 1.1 changes the power-up defaults because the product's camera pair
+and optics need other values, so that the block matches sensibly before the
+ring is first written.

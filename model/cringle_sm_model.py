@@ -11,6 +11,8 @@ ROW_MODULUS = 2048
 MATCH, LEFT_OCCLUDED, RIGHT_SKIPPED = 0, 1, 2
 ADVANCE_BIT = 62
 
+RELEASE = "1.1"
+
 
 # Edge points
 
@@ -66,15 +68,15 @@ class Beat:
     last: int = 0
 
 
-# Configuration ring value
+# Configuration ring value, defaults at release 1.1's reset values
 
 @dataclass(frozen=True)
 class Config:
     disparity_min: int = 0
-    disparity_max: int = 64
-    orientation_tolerance: int = 4
+    disparity_max: int = 96
+    orientation_tolerance: int = 3
     gradient_tolerance: int = 2047
-    occlusion_penalty: int = 24
+    occlusion_penalty: int = 20
 
     def to_ring(self):
         return (self.disparity_min & 0x1FF
@@ -90,6 +92,17 @@ class Config:
                    orientation_tolerance=(value >> 18) & 0x1F,
                    gradient_tolerance=(value >> 23) & 0x7FF,
                    occlusion_penalty=(value >> 34) & 0x3F)
+
+
+# Reset values by release
+RESET_CONFIGS = {
+    "1.0": Config(disparity_max=64, orientation_tolerance=4, occlusion_penalty=24),
+    "1.1": Config(),
+}
+
+
+def reset_config(release=RELEASE):
+    return RESET_CONFIGS[release]
 
 
 # Pair filter and cost
@@ -328,8 +341,9 @@ class RowRecord:
 
 
 class CringleSm:
-    def __init__(self, band=BAND):
+    def __init__(self, band=BAND, release=RELEASE):
         self.band = band
+        self.release = release
         self.reset()
 
     def reset(self):
@@ -337,7 +351,7 @@ class CringleSm:
         self.left_rows, self.right_rows = deque(), deque()
         self.sequence = 0
         self.row = ROW_MODULUS - 1
-        self.pending = self.active = Config()
+        self.pending = self.active = reset_config(self.release)
         self.left_overflow = self.right_overflow = False
         self.frame_misaligned = False
         self.pointer_memory = [0] * 512
