@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all tech synth place route final views eco ci ci-flow ci-flow-log ci-floorplan equivalence early clean FORCE
+.PHONY: all tech synth synth-eco place route final views eco ci ci-flow ci-flow-log ci-floorplan equivalence early clean FORCE
 all: place
 
 # Technology set-up
@@ -53,18 +53,33 @@ $(TECH_DIR)/setup.tcl: $(TECH_DIR)/tech.stamp
 tech: $(TECH_DIR)/setup.tcl
 
 # Synthesis
-$(SYNTH_DIR)/synth.stamp: $(TECH_DIR)/setup.tcl FORCE
-	$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),margin=$(call margin,synthesis) band=$(BAND) $(SYNTHESIS_VERSION))
+# Release 1.1 is an ECO on the layout of release 1.0. The layout's start is release
+# 1.0's netlist, synthesized from the same RTL with RELEASE_1_0_DEFINES, which select
+# release 1.0's reset configuration; the ECO takes the netlist of the RTL as it stands.
+RELEASE_1_0_DEFINES := CRINGLE_SM_RELEASE_1_0
+ECO_SYNTH_DIR := $(BUILD)/synth_eco
+ECO_NETLIST := $(ECO_SYNTH_DIR)/cringle_sm.v
 
-$(NETLIST): $(SYNTH_DIR)/synth.stamp
-	@echo "synth: margin $(call margin,synthesis) ns, $(THREADS) threads"
-	env TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(SYNTH_DIR) SDC=$(FUNC_SDC) RTL_FILES="$(RTL)" BAND=$(BAND) \
-	  STAGE_MARGIN_NS=$(call margin,synthesis) THREADS=$(THREADS) \
-	  $(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log | grep -E '^synth:|FLOW-04|ERROR'
-	test -s $@
-	@cat $(SYNTH_DIR)/cell_count.txt
+# $(call synthesis,folder,defines)
+define synthesis
+$(1)/synth.stamp: $(TECH_DIR)/setup.tcl FORCE
+	$$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,synthesis) band=$(BAND) defines=$(2) $$(SYNTHESIS_VERSION))
+
+$(1)/cringle_sm.v: $(1)/synth.stamp
+	@echo "synth: margin $$(call margin,synthesis) ns, $(THREADS) threads, defines $(or $(2),none)"
+	env TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(1) SDC=$(FUNC_SDC) RTL_FILES="$(RTL)" BAND=$(BAND) \
+	  RTL_DEFINES="$(2)" STAGE_MARGIN_NS=$$(call margin,synthesis) THREADS=$(THREADS) \
+	  $$(SYNTHESIZE) 2>&1 | tee $(1)/synth.log | grep -E '^synth:|FLOW-04|ERROR'
+	test -s $$@
+	@cat $(1)/cell_count.txt
+endef
+
+$(eval $(call synthesis,$(SYNTH_DIR),$(RELEASE_1_0_DEFINES)))
+$(eval $(call synthesis,$(ECO_SYNTH_DIR),))
 
 synth: $(NETLIST)
+
+synth-eco: $(ECO_NETLIST)
 
 # Layout stages
 # Each stage script runs from the repository's root and saves $(FLOW_DIR)/STAGE.odb.
@@ -148,10 +163,113 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.stamp
 
 final: $(FLOW_DIR)/final.def
 
+# Release 1.1 engineering change
+# The change starts from release 1.0's final layout. The registers whose next state
+# differs between its netlist and the current RTL's are found, their cones are copied
+# into the layout, spare cells are laid down, and only the nets whose pins changed are
+# routed again.
+ECO_DIR := $(BUILD)/eco
+ECO_SCRIPTS := flow/eco
+ECO_SHARED := $(ECO_SCRIPTS)/eco_common.tcl $(FLOW_SHARED) $(ROUTE_SHARED)
+ECO_PATCH := $(ECO_DIR)/changes.tcl
+
+$(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) scripts/eco_changes.py $(TECH_DIR)/setup.tcl $(FLOW_DIR)/final.def
+	@mkdir -p $(ECO_DIR)/reports
+	sha256sum -c runs/release_1_0.sha256
+	python3 scripts/eco_changes.py --old $(FLOW_DIR)/cringle_sm_final.v --new $(ECO_NETLIST) --tech $(TECH_DIR) \
+	  --out $@ --report $(ECO_DIR)/reports/changes.rpt --self-test
+
+# $(call eco_stage,stage,inputs)
+define eco_stage
+$(ECO_DIR)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(ECO_SCRIPTS)/$(1).tcl $(ECO_SHARED) $(2) $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,detailed_route) $$(LAYOUT_VERSION))
+
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).stamp
+	@mkdir -p $(ECO_DIR)/reports
+	@echo "eco: $(1), margin $$(call margin,detailed_route) ns, $(THREADS) threads"
+	env FLOW_DIR=$(ECO_DIR) TECH_DIR=$(TECH_DIR) SDC=$(FUNC_SDC) ECO_START_DB=$(FLOW_DIR)/final.odb \
+	  ECO_PATCH=$(ECO_PATCH) STAGE=$(1) STAGE_MARGIN_NS=$$(call margin,detailed_route) THREADS=$(THREADS) \
+	  $$(call LAYOUT_RUN,$(ECO_SCRIPTS)/$(1).tcl) > $(ECO_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/$(1).log; echo "eco: $(1) failed, see $(ECO_DIR)/$(1).log"; exit 1; }
+	@grep -E '^$(1): ' $(ECO_DIR)/$(1).log || true
+	test -s $$@
+endef
+
+$(eval $(call eco_stage,patch,$(FLOW_DIR)/final.odb $(ECO_PATCH)))
+$(eval $(call eco_stage,spares,$(ECO_DIR)/patch.odb))
+$(eval $(call eco_stage,route,$(ECO_DIR)/spares.odb))
+
+.PHONY: eco-patch eco-spares eco-route eco-final
+eco-patch: $(ECO_DIR)/patch.odb
+eco-spares: $(ECO_DIR)/spares.odb
+eco-route: $(ECO_DIR)/route.odb
+
+# Final layout of release 1.1, written as release 1.0's is
+ECO_FINAL_FILES := $(addprefix $(ECO_DIR)/,final.odb final.gds cringle_sm_final.v \
+  final_slow.spef final_typical.spef final_fast.spef reports/final.png)
+
+$(ECO_DIR)/final.stamp: $(ECO_DIR)/route.odb FORCE
+	$(call stamp,$(FINAL_SCRIPTS) $(FLOW_SHARED) $(ROUTE_SHARED) $(ECO_DIR)/route.odb $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),from=route $(LAYOUT_VERSION))
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/final.stamp
+	@echo "eco: final, $(THREADS) threads"
+	env FLOW_DIR=$(ECO_DIR) TECH_DIR=$(TECH_DIR) NETLIST=$(ECO_NETLIST) SDC=$(FUNC_SDC) FINAL_STAGE=route \
+	  STAGE=final STAGE_MARGIN_NS=$(call margin,signoff) THREADS=$(THREADS) \
+	  $(call LAYOUT_RUN,$(FLOW_SCRIPTS)/final.tcl) > $(ECO_DIR)/final.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/final.log; echo "eco: final failed, see $(ECO_DIR)/final.log"; exit 1; }
+	python3 scripts/check_sram_clock_order.py $(ECO_DIR)/reports/final_sram_clock.rpt
+	for file in $(ECO_FINAL_FILES); do test -s $$file || { echo "eco: $$file is missing"; exit 1; }; done
+	test -s $@
+
+eco-final: $(ECO_DIR)/final.def
+
+# Start of the change
+# The rebuilt release 1.0 netlist and layout must be exactly those of release 1.0,
+# whose digests runs/release_1_0.sha256 holds.
+.PHONY: start-check
+start-check: $(FLOW_DIR)/final.def $(NETLIST)
+	test -s $(FLOW_DIR)/cringle_sm_final.v
+	sha256sum -c runs/release_1_0.sha256
+
+# Spare cells: reach of a metal-only change, coverage of the logic and a picture
+SPARE_REACH := $(ECO_DIR)/spare_reach.csv
+.PHONY: spare-coverage spare-picture
+
+$(SPARE_REACH): scripts/spare_reach.py tech/rc_fitted.csv $(FUNC_SDC) runs/signoff.csv
+	@mkdir -p $(ECO_DIR)/reports
+	python3 scripts/spare_reach.py --self-test --csv $@ > $(ECO_DIR)/reports/spare_reach.rpt
+	@tail -n 9 $(ECO_DIR)/reports/spare_reach.rpt
+
+spare-coverage: $(ECO_DIR)/final.def $(SPARE_REACH)
+	python3 scripts/spare_coverage.py --self-test --def $(ECO_DIR)/final.def --reach $(SPARE_REACH) \
+	  --report $(ECO_DIR)/reports/spare_coverage.rpt
+
+spare-picture: $(ECO_DIR)/final.def
+	env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) LAYOUT_DEF=$(ECO_DIR)/final.def \
+	  LAYOUT_IMAGE=runs/spare_cells.png LAYOUT_IMAGE_WIDTH=800 LAYOUT_HIGHLIGHT='spare_*' \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(ECO_DIR)/reports/spare_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/reports/spare_picture.log; exit 1; }
+	@grep '^layout_image:' $(ECO_DIR)/reports/spare_picture.log
+
+# Release
+# The release whose views are built and signed off: 1.1, the engineering change, or
+# 1.0, the layout that it starts from (make signoff RELEASE=1.0)
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_DIR := $(FLOW_DIR)
+RELEASE_CONFIG := signoff/cringle_sm_1_0.toml
+VIEWS_DIR := $(BUILD)/views_1_0
+else ifeq ($(RELEASE),1.1)
+RELEASE_DIR := $(ECO_DIR)
+RELEASE_CONFIG := signoff/cringle_sm.toml
+VIEWS_DIR := $(BUILD)/views
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+
 # Hand-off views
 # Each Liberty view comes from a session with its corner alone, so that no other corner
 # leaks into its arcs, and from the functional constraints without their driving cells.
-VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cringle_sm_$(corner).lib $(VIEWS_DIR)/cringle_sm_$(corner).spef) \
@@ -162,31 +280,31 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cringle_sm_$(corner)
 define run_view
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: $(1)"
-	env FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) \
+	env FLOW_DIR=$(RELEASE_DIR) TECH_DIR=$(TECH_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) \
 	  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) STAGE_MARGIN_NS=$(call margin,signoff) THREADS=$(THREADS) \
 	  $(call LAYOUT_RUN,$(FLOW_SCRIPTS)/views.tcl) > $(VIEWS_DIR)/views_$(1).log 2>&1 \
 	  || { tail -n 30 $(VIEWS_DIR)/views_$(1).log; echo "views: $(1) failed, see $(VIEWS_DIR)/views_$(1).log"; exit 1; }
 endef
 
-$(VIEWS_DIR)/cringle_sm_%.lib: $(FLOW_DIR)/final.def $(FLOW_SCRIPTS)/views.tcl $(FUNC_SDC)
+$(VIEWS_DIR)/cringle_sm_%.lib: $(RELEASE_DIR)/final.def $(FLOW_SCRIPTS)/views.tcl $(FUNC_SDC)
 	$(call run_view,$*)
 	test -s $@
 
-$(VIEWS_DIR)/cringle_sm_%.sdc: $(FLOW_DIR)/final.def $(FLOW_SCRIPTS)/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS_DIR)/cringle_sm_%.sdc: $(RELEASE_DIR)/final.def $(FLOW_SCRIPTS)/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	$(call run_view,$*)
 	test -s $@
 
 $(VIEWS_DIR)/cringle_sm.lef: $(VIEWS_DIR)/cringle_sm_slow.lib
 	test -s $@
 
-$(VIEWS_DIR)/cringle_sm_%.spef: $(FLOW_DIR)/final.def
-	cp $(FLOW_DIR)/final_$*.spef $@
+$(VIEWS_DIR)/cringle_sm_%.spef: $(RELEASE_DIR)/final.def
+	cp $(RELEASE_DIR)/final_$*.spef $@
 
-$(VIEWS_DIR)/cringle_sm.gds: $(FLOW_DIR)/final.def
-	cp $(FLOW_DIR)/final.gds $@
+$(VIEWS_DIR)/cringle_sm.gds: $(RELEASE_DIR)/final.def
+	cp $(RELEASE_DIR)/final.gds $@
 
-$(VIEWS_DIR)/cringle_sm.v: $(FLOW_DIR)/final.def
-	cp $(FLOW_DIR)/cringle_sm_final.v $@
+$(VIEWS_DIR)/cringle_sm.v: $(RELEASE_DIR)/final.def
+	cp $(RELEASE_DIR)/cringle_sm_final.v $@
 
 # Read-back of the views
 # Each view is read again in a fresh session of the layout tool, the ports and supplies of
@@ -197,7 +315,7 @@ VIEW_CHECKS := $(FLOW_SCRIPTS)/views_readback.tcl $(FLOW_SCRIPTS)/views_compare.
 
 $(VIEWS_DIR)/views_readback.rpt: $(VIEW_FILES) $(VIEW_CHECKS)
 	@echo "views: read-back"
-	env FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) STAGE_MARGIN_NS=$(call margin,signoff) THREADS=$(THREADS) \
+	env FLOW_DIR=$(RELEASE_DIR) TECH_DIR=$(TECH_DIR) STAGE_MARGIN_NS=$(call margin,signoff) THREADS=$(THREADS) \
 	  python3 scripts/check_views.py --views $(VIEWS_DIR) --report $@ --self-test \
 	  --readback '$(call LAYOUT_RUN,$(FLOW_SCRIPTS)/views_readback.tcl)' \
 	  --compare '$(call LAYOUT_RUN,$(FLOW_SCRIPTS)/views_compare.tcl)' > $(VIEWS_DIR)/views_readback.log 2>&1 \
@@ -230,13 +348,15 @@ ci-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --self-test
 
 # Equivalence of the stitched netlist with the RTL
+# The placed layout is release 1.0's, so the RTL is read with release 1.0's defines.
 equivalence: $(PLACED_DEF) $(NETLIST)
 	$(EQUIVALENCE_RUN) --netlist $(STITCHED_NETLIST) --stages $(SYNTH_DIR)/stages \
-	  --tech $(TECH_DIR) --out $(EQUIVALENCE_DIR) --threads $(THREADS) $(if $(BAND),--band $(BAND)) $(RTL)
+	  --tech $(TECH_DIR) --out $(EQUIVALENCE_DIR) --threads $(THREADS) $(if $(BAND),--band $(BAND)) \
+	  $(addprefix --define ,$(RELEASE_1_0_DEFINES)) $(RTL)
 
-# Early sign-off on the placed layout
+# Early sign-off on the placed layout, which is release 1.0's
 early: $(PLACED_DEF)
-	signoff run signoff/cringle_sm.toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
+	signoff run signoff/cringle_sm_1_0.toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # Continuous integration
 ci:
@@ -259,31 +379,38 @@ scan-check: $(PLACED_DEF)
 	python3 scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --report $(FLOW_DIR)/reports/scan_chains.rpt \
 	  --simulate '$(SIMULATE_TEMPLATE)' --out $(CHECKS_DIR)/scan --self-test
 
+X_NETLIST ?= $(STITCHED_NETLIST)
+
 x-check: $(PLACED_DEF)
-	python3 scripts/reset_x_check.py --netlist $(STITCHED_NETLIST) \
+	python3 scripts/reset_x_check.py --netlist $(X_NETLIST) \
 	  --simulate '$(SIMULATE_TEMPLATE)' --out $(CHECKS_DIR)/xprop --self-test
 
 # Sign-off
 # The whole run of the sign-off command on the final layout, then the project's own
 # checks on the same layout. Every step runs even when an earlier one fails, and the
 # target fails if any did.
-SIGNOFF_DIR := $(BUILD)/signoff/cringle_sm
-OWN_CHECKS := scan-check-final x-check
+OWN_CHECKS := scan-check-final x-check-final
+ifeq ($(RELEASE),1.1)
+OWN_CHECKS += start-check spare-coverage
+endif
 
-.PHONY: signoff signoff-run scan-check-final $(OWN_CHECKS)
+.PHONY: signoff signoff-run scan-check-final x-check-final $(OWN_CHECKS)
 
-signoff: final views
+signoff: $(RELEASE_DIR)/final.def views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	echo "signoff: own checks and sign-off command finished with status $$status"; exit $$status
+	echo "signoff: release $(RELEASE), own checks and sign-off command finished with status $$status"; exit $$status
 
-signoff-run: $(FLOW_DIR)/final.def
-	signoff run signoff/cringle_sm.toml -j $(THREADS) 2>&1 | tee $(BUILD)/signoff.log; \
-	grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log
+signoff-run: $(RELEASE_DIR)/final.def
+	signoff run $(RELEASE_CONFIG) -j $(THREADS) 2>&1 | tee $(BUILD)/signoff_$(RELEASE).log; \
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$(RELEASE).log
 
-scan-check-final: $(FLOW_DIR)/final.def
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FLOW_DIR)/cringle_sm_final.v
+scan-check-final: $(RELEASE_DIR)/final.def
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(RELEASE_DIR)/cringle_sm_final.v
+
+x-check-final: $(RELEASE_DIR)/final.def
+	$(MAKE) --no-print-directory x-check X_NETLIST=$(RELEASE_DIR)/cringle_sm_final.v
 
 # RC correlation and fit
 # Sign-off extracts with OpenRCX in OpenROAD, which reads the kit's rules as the
@@ -369,8 +496,8 @@ layout-picture: $(FLOW_DIR)/final.def
 .PHONY: unit-placement
 OWN_CHECKS += unit-placement
 
-unit-placement: $(FLOW_DIR)/final.def
-	env TECH_DIR=$(TECH_DIR) LAYOUT_DEF=$(FLOW_DIR)/final.def UNIT_PLACEMENT_REPORT=$(FLOW_DIR)/reports/final_units.rpt \
-	  openroad -no_init -no_splash -exit scripts/report_unit_placement.tcl > $(FLOW_DIR)/reports/final_units.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/reports/final_units.log; exit 1; }
-	@cat $(FLOW_DIR)/reports/final_units.rpt
+unit-placement: $(RELEASE_DIR)/final.def
+	env TECH_DIR=$(TECH_DIR) LAYOUT_DEF=$(RELEASE_DIR)/final.def UNIT_PLACEMENT_REPORT=$(RELEASE_DIR)/reports/final_units.rpt \
+	  openroad -no_init -no_splash -exit scripts/report_unit_placement.tcl > $(RELEASE_DIR)/reports/final_units.log 2>&1 \
+	  || { tail -n 20 $(RELEASE_DIR)/reports/final_units.log; exit 1; }
+	@cat $(RELEASE_DIR)/reports/final_units.rpt

@@ -990,6 +990,133 @@ short nets, which the estimate counts longer than they are routed (R07), so
 the endpoint figure has 0.062 ns to spare. A layout that departs further
 from the fitting one may need a refit.
 
+Engineering change
+------------------
+
+Release 1.1 is made on the routed layout of release 1.0, which chip
+integration holds in place, and not by a new layout run. Release 1.0 is still
+built from the same sources: synthesis with ``CRINGLE_SM_RELEASE_1_0``
+defined selects its reset values, and the flow then gives its netlist and
+final DEF byte for byte (``make start-check`` compares them with the digests
+in ``runs/release_1_0.sha256``). The change then runs in four stages, each
+saved as a database under ``build/eco``:
+
+1. ``scripts/eco_changes.py`` compares release 1.0's final netlist, as the
+   layout holds it (scan cells, clock tree, repair buffers and copied clock
+   gates), with the current RTL synthesized by the flow's own synthesis.
+   It simulates both on the same 4,096 random states of every register,
+   port and macro output, with ``scan_en`` and ``test_mode`` low, and
+   compares each register's next state, clear, preset and clock source
+   (through the clock gates' enables), every macro input and every output
+   port but the scan outputs. Each register that differs gets the new
+   netlist's cone, cut wherever nets of the layout already carry the same
+   function, and a pin whose function the old register already had keeps
+   its net.
+2. ``flow/eco/patch.tcl`` copies the cones into release 1.0's final
+   database, connecting each input to the net of that function whose driver
+   lies nearest the register. It rewires the changed registers, replaces a
+   register whose reset changes from clear to set (or back) by the scan cell
+   of the other kind at the same drive with its clock and scan connections,
+   and removes the gates left without loads. New cells take the place of the
+   removed cells or of the filler and decoupling cells nearest their
+   register, with every other cell locked through legalization.
+3. ``flow/eco/spares.tcl`` lays the spare cells down (Spare cells).
+4. ``flow/eco/route.tcl`` takes the wires off every net whose pins changed
+   or moved, routes them again over the global routes of the rest, repairs
+   antennas and fills the rows that the new cells left. ``flow/final.tcl``
+   then writes the final database, DEF, netlist, SPEF and GDS as for release
+   1.0.
+
+Spare cells
+-----------
+
+Release 1.1 lays spare cells in clusters, so that the next change of function
+can be made in the metal layers alone. Such a change connects the net that
+feeds the new logic to a spare of a nearby cluster and routes the spare's
+output back to the sink, so a spare serves only within the distance at which
+both wires keep the slew and timing that the block must keep. That distance
+is the spare's reach. ``scripts/spare_reach.py`` derives it from the kit's ss
+Liberty, the fitted wire values (Wire RC) and release 1.0's sign-off figures.
+
+A change at distance ``d`` is modelled as two Manhattan wires of ``d`` um,
+from the feeding net to the spare's input and from the spare's output to the
+sink. The feeding net is driven by a nand2_1, and the sink is one nand2_1
+input (2.42 fF). A change routes vertically on met2 and horizontally on met3,
+since met1 holds the rails and pin access and met4 the straps, so the wire is
+taken half on each at the slow fitted values (0.974 ohm and 0.1437 fF per um)
+with a via stack of 17.2 ohm at each end. A spare is within reach while both
+transitions stay within ``S`` and the delay that the detour adds stays within
+``D``:
+
+=====  =======  ===================================================================
+bound  value    reason
+=====  =======  ===================================================================
+S      0.45 ns  the constraints' 0.5 ns limit less the 10% that the layout's repair
+                keeps below it
+D      0.80 ns  half of release 1.0's 1.775 ns worst setup slack at ss less the
+                0.1 ns detailed-route margin, so that two spares in series on the
+                worst path still meet setup
+=====  =======  ===================================================================
+
+The transition bound is reached first for every cell:
+
+==============  ========  ========  =============  ==========  ============
+cell            area um2  input fF  reach um       bound       delay ns
+==============  ========  ========  =============  ==========  ============
+inv_2           3.75      4.61      133            feeding     0.544
+nand2_2         6.26      4.62      133            feeding     0.560
+nor2_2          6.26      4.68      133            feeding     0.665
+a21oi_2         8.76      5.05      126            spare       0.658
+o21ai_2         8.76      5.05      125            spare       0.647
+mux2_2          11.26     3.26      143            feeding     0.548
+xor2_1          8.76      4.56      63 (134)       spare       0.401
+buf_2           5.00      1.75      153            feeding     0.546
+sdfrtp_1        31.28     4.12      137            feeding     0.300
+sdfstp_1        33.78     3.81      139            feeding     0.299
+==============  ========  ========  =============  ==========  ============
+
+"Feeding" means that the nand2_1 reaches ``S`` on the extra wire, "spare"
+that the spare does on the wire back. The drive 1 versions of nor2, a21oi and
+o21ai reach only 63 to 80 um, so the cluster's gates are at drive 2. xor2_2
+has a 9.39 fF input, so the cluster's xor2 is at drive 1 and drives a far
+sink through the cluster's buffer (134 um). The flip-flops reach no farther
+at drive 2. A cluster holds 2 inv_2, 2 nand2_2, 2 nor2_2 and one each of
+a21oi_2, o21ai_2, mux2_2, xor2_1, buf_2, sdfrtp_1 and sdfstp_1, 13 cells and
+140.13 um2, with one conb_1 whose low output ties every input.
+
+The weakest reach of the mix, 125 um for o21ai_2, bounds the pitch of a square
+grid at 120 um, since no point of a square lies farther than the pitch from
+its node. The layout puts one cluster in every square of the grid that holds
+logic cells, at the centre of those cells, so the squares over the SRAMs and
+the empty corners get none and a square that an SRAM covers in part has its
+cluster beside its logic. This covers the logic of every unit, the register
+ring and the port registers. At 120 um, 10 cells of the array lay up to 5%
+beyond the flip-flops' reach, because in the dense array a cluster's cells
+are placed farther from its centre. The layout therefore uses 110 um.
+``make spare-coverage`` measures, for every logic cell of the final layout,
+the distance to the nearest spare of each kind against that kind's reach,
+and fails if any lies beyond.
+
+Each cluster takes the place of decoupling cells (and fill where no decap
+lies) in the free rows nearest its centre, and every other cell stays locked.
+The spares are marked so that no repair touches them. Their inputs are tied
+low, their outputs are open, and the spare flip-flops have their clock held
+low and their reset or set held active, so that they never switch and their
+state is known. A change that uses a flip-flop connects its clock to a leaf
+net of the clock branch that its function needs, gated or not, and its reset
+to a reset net, since only the change knows which branch the new register
+belongs to. A trial layout with the spare flip-flops on the nearest ungated
+leaf nets moved core_clk's latest arrival at ss from 3.68 to 5.24 ns and broke
+hold at the ports, whose budgets follow the mean arrival.
+``build/eco/reports/spares_clusters.csv`` gives for each cluster the
+nearest ungated leaf net and the nearest reset net.
+
+The reach holds for a feeding net that carries only its sink and is driven by
+a nand2_1 or stronger. A weaker driver or a net that already carries a long
+wire reaches less, and every SRAM input is held to 0.15 ns (Timing), which no
+spare meets at its reach. Every change is timed and signed off on its own
+extracted layout.
+
 History
 -------
 
@@ -1003,4 +1130,6 @@ release  change
 
 Release 1.1 changes the power-up defaults because the product's camera pair
 and optics need other values, so that the block matches sensibly before the
-ring is first written.
+ring is first written. Release 1.1 is made as an engineering change on the
+routed layout of release 1.0, and lays down spare cells for the next change
+(Spare cells).

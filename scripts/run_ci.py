@@ -16,6 +16,9 @@ STEPS = [
     ("floorplan and scan targets", "make ci-floorplan"),
     ("scan shift through every chain", "make scan-check"),
     ("no unknown control output after reset", "make x-check"),
+    ("release 1.0 rebuilt to its digests, and the release 1.1 change on it", "make start-check eco-final"),
+    ("spare cells within reach of every logic cell", "make spare-coverage"),
+    ("scan shift and reset X on the release 1.1 netlist", "make scan-check-final x-check-final"),
 ]
 
 

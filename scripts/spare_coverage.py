@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+"""Distance from every logic cell to the nearest spare of each kind, by unit."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+PHYSICAL = re.compile(r"__(decap|fill|tapvpwrvgnd|diode)_")
+
+
+def fail(message):
+    print(f"spare_coverage: FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+def report(message):
+    print(f"spare_coverage: {message}", flush=True)
+
+
+def read_components(path):
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
+    if not units or not section:
+        fail(f"{path} has no units or components")
+    scale = float(units.group(1))
+    cells = []
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section.group(2), re.MULTILINE | re.DOTALL):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (?:PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \)", rest)
+        if not place:
+            fail(f"{name} is not placed")
+        cells.append((name.replace("\\", ""), master, int(place.group(1)) / scale, int(place.group(2)) / scale))
+    if len(cells) != int(section.group(1)):
+        fail(f"read {len(cells)} components of {section.group(1)}")
+    return cells
+
+
+def unit_of(name):
+    if "." in name and name.startswith("u_"):
+        return name.split(".")[0]
+    return "top level (ports, repair and clock buffers)"
+
+
+def read_reach(path):
+    reach = {}
+    lines = Path(path).read_text().split("\n")
+    if lines[0] != "cell,reach_um":
+        fail(f"{path} does not start with cell,reach_um")
+    for line in lines[1:]:
+        if line:
+            cell, value = line.split(",")
+            reach[cell] = float(value)
+    if not reach:
+        fail(f"{path} gives no reach")
+    return reach
+
+
+def coverage(cells, prefix, reach, bin_um):
+    spares = defaultdict(lambda: defaultdict(list))
+    kinds = set()
+    for name, master, x, y in cells:
+        if name.startswith(prefix) and not master.endswith("conb_1"):
+            kind = master.split("__")[1]
+            kinds.add(kind)
+            spares[kind][(int(x // bin_um), int(y // bin_um))].append((x, y))
+    if not kinds:
+        fail(f"no spare cell named {prefix}*")
+    missing = sorted(set(reach) - kinds)
+    if missing:
+        fail(f"no spare of {', '.join(missing)} in the layout")
+    unknown = sorted(kinds - set(reach))
+    if unknown:
+        fail(f"no reach given for the spares {', '.join(unknown)}")
+    units = defaultdict(lambda: {"cells": 0, "within": 0, "worst": 0.0, "worst_kind": ""})
+    span = int(max(reach.values()) // bin_um) + 1
+    for name, master, x, y in cells:
+        if name.startswith(prefix) or PHYSICAL.search(master) or not master.startswith("sky130_fd_sc_hd__"):
+            continue
+        worst = 0.0
+        worst_kind = ""
+        column, row = int(x // bin_um), int(y // bin_um)
+        for kind in sorted(kinds):
+            best = None
+            for dc in range(-span, span + 1):
+                for dr in range(-span, span + 1):
+                    for sx, sy in spares[kind].get((column + dc, row + dr), ()):
+                        distance = abs(sx - x) + abs(sy - y)
+                        if best is None or distance < best:
+                            best = distance
+            if best is None:
+                best = min((abs(sx - x) + abs(sy - y) for places in spares[kind].values() for sx, sy in places))
+            # Share of the kind's own reach that the distance takes
+            share = best / reach[kind]
+            if share > worst:
+                worst, worst_kind = share, kind
+        entry = units[unit_of(name)]
+        entry["cells"] += 1
+        entry["within"] += worst <= 1.0
+        if worst > entry["worst"]:
+            entry["worst"], entry["worst_kind"] = worst, worst_kind
+    return kinds, units
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--reach", required=True, help="CSV of each spare cell's reach in um (scripts/spare_reach.py --csv)")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--self-test", action="store_true", help="first check that a layout without spares fails")
+    options = parser.parse_args()
+
+    report(f"reading {options.def_file}")
+    cells = read_components(options.def_file)
+    reach = read_reach(options.reach)
+    bin_um = min(reach.values())
+    if options.self_test:
+        # With the spares taken out of one half of the core, cells there lose their reach
+        middle = sorted(x for _, _, x, _ in cells)[len(cells) // 2]
+        thinned = [c for c in cells if not (c[0].startswith(options.prefix) and c[2] < middle)]
+        _, units = coverage(thinned, options.prefix, reach, bin_um)
+        if all(u["within"] == u["cells"] for u in units.values()):
+            fail("self-test: a layout without spares in its western half still passed")
+        report("self-test: PASS, a layout without spares in its western half fails")
+
+    kinds, units = coverage(cells, options.prefix, reach, bin_um)
+    lines = [f"Distance from each logic cell to the nearest spare of every kind ({len(kinds)} kinds), "
+             "as a share of that kind's reach", "",
+             "reach um: " + ", ".join(f"{kind} {value:.0f}" for kind, value in sorted(reach.items())), "",
+             f"{'unit':46s} {'cells':>7s} {'within reach':>13s} {'farthest':>9s}  kind"]
+    total = 0
+    within = 0
+    for unit in sorted(units):
+        entry = units[unit]
+        total += entry["cells"]
+        within += entry["within"]
+        lines.append(f"{unit:46s} {entry['cells']:7d} {100.0 * entry['within'] / entry['cells']:12.1f}% "
+                     f"{100.0 * entry['worst']:8.0f}%  {entry['worst_kind']}")
+    lines.append(f"{'all':46s} {total:7d} {100.0 * within / total:12.1f}%")
+    Path(options.report).write_text("\n".join(lines) + "\n")
+    for line in lines:
+        print(f"spare_coverage: {line}")
+    if within < total:
+        fail(f"{total - within} logic cells lie beyond the reach of some spare kind")
+    report("PASS: every logic cell lies within the reach of a spare of every kind")
+
+
+if __name__ == "__main__":
+    main()
