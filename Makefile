@@ -231,6 +231,14 @@ start-check: $(FLOW_DIR)/final.def $(NETLIST)
 	test -s $(FLOW_DIR)/cringle_sm_final.v
 	sha256sum -c runs/release_1_0.sha256
 
+# Views of release 1.1 against release 1.0's: LEF pins and Liberty arcs
+.PHONY: compare-views
+compare-views:
+	$(MAKE) --no-print-directory views RELEASE=1.0
+	$(MAKE) --no-print-directory views RELEASE=1.1
+	python3 scripts/compare_releases.py --old $(BUILD)/views_1_0 --new $(BUILD)/views \
+	  --report $(BUILD)/views/compare_1_0.rpt
+
 # Spare cells: reach of a metal-only change, coverage of the logic and a picture
 SPARE_REACH := $(ECO_DIR)/spare_reach.csv
 .PHONY: spare-coverage spare-picture
@@ -485,11 +493,11 @@ layout-figures: $(FLOW_DIR)/final.def
 # Small picture of the final layout for the README, committed as runs/layout.png
 .PHONY: layout-picture
 
-layout-picture: $(FLOW_DIR)/final.def
-	env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) LAYOUT_DEF=$(FLOW_DIR)/final.def \
+layout-picture: $(RELEASE_DIR)/final.def
+	env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) LAYOUT_DEF=$(RELEASE_DIR)/final.def \
 	  LAYOUT_IMAGE=runs/layout.png LAYOUT_IMAGE_WIDTH=800 \
-	  openroad -no_splash -exit flow/layout_image.tcl > $(FLOW_DIR)/reports/layout_picture.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/reports/layout_picture.log; exit 1; }
+	  openroad -no_splash -exit flow/layout_image.tcl > $(RELEASE_DIR)/reports/layout_picture.log 2>&1 \
+	  || { tail -n 20 $(RELEASE_DIR)/reports/layout_picture.log; exit 1; }
 	test -s runs/layout.png
 
 # Placement of each unit on the final layout, read from the DEF by OpenROAD

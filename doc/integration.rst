@@ -6,6 +6,87 @@ stereo front-end so that the two abut along the block's south edge. This page
 lists what you need to place it in the chip, connect it and bring it up. The
 behaviour at the ports is in the Cringle-SM interface description.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the power-up configuration: ``disparity_max``
+resets to 96 (was 64), ``orientation_tolerance`` to 3 (was 4) and
+``occlusion_penalty`` to 20 (was 24). The register ring's held and pending
+configuration and the core's active configuration all take the new values,
+so the block matches on them from the first frame if you never write the
+ring. A bring-up that writes the ring before the first frame sees no change.
+
+The block was changed on release 1.0's routed layout, so what you placed
+stays: the outline, the ports, every pin shape and the pin order, the supply
+pins and straps, the clock trees' cells, places and sinks, and the place of
+every cell that the change did not touch (the sign-off command's frozen
+check against release 1.0's final DEF, R09). The change added 6 gates,
+replaced 12 configuration registers by the scan cell of the other reset kind,
+removed 5 gates and laid down the spare cells below. Some wires of untouched
+nets were routed again around the new ones.
+
+Take the release 1.1 views from ``make views``; they are made and read back
+as for release 1.0. The LEF's pins and the Liberty models' ports are the
+same, and the timing at the ports moves little (R09):
+
+=========================================  ===========  ===========
+figure (sign-off run)                      release 1.0  release 1.1
+=========================================  ===========  ===========
+setup slack, ss 1.60 V 100 C               +1.775 ns    +1.767 ns
+hold slack, ff 1.95 V -40 C                +0.072 ns    +0.071 ns
+scan shift setup, ss                       +15.63 ns    +15.63 ns
+core_clk latency at the port registers     3.432 ns     3.434 ns
+clock skew                                 0.192 ns     0.191 ns
+placed cells, with spares, without fill     48,626       51,819
+standard-cell area, with spares            465,657 um2  498,479 um2
+power on the workload (estimate)           82.84 mW     82.86 mW
+static drop, worst rail (estimate)         0.25%        0.25%
+=========================================  ===========  ===========
+
+Release 1.0's figures are R07's (R08 reproduced them), release 1.1's R09's.
+``make compare-views`` builds both releases' views and compares them: the
+LEF's 155 pins are the same, the Liberty arcs at the ports moved by at most
+17 ps at ss (5 ps at ff), and the models' ring_clk minimum period by 0.14 ns,
+from the new gates in the ring, against a period of 100 ns. The spare cells
+add area but do not switch.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 holds 228 clusters of spare cells, so that the next change of
+function can be made in the metal layers alone. Each cluster has 2 inv_2,
+2 nand2_2, 2 nor2_2 and one each of a21oi_2, o21ai_2, mux2_2, xor2_1, buf_2,
+sdfrtp_1 and sdfstp_1, with one conb_1 whose low output ties every spare
+input; its high output is free. The spares are spread on a 110 um grid over
+the logic, and every logic cell lies within the reach of a spare of each
+kind (specification, Spare cells). ``runs/spare_cells.png`` shows them.
+
+A metal-only change can:
+
+- add or replace combinational logic with up to the cluster's gates near one
+  place, or with gates of neighbouring clusters 110 um apart, each driving
+  one or a few inputs within its reach (125 to 153 um, the xor2 through the
+  cluster's buffer);
+- add up to two registers per cluster, one with an asynchronous reset and
+  one with a set, by connecting the spare's clock to a leaf net of the clock
+  branch the function needs (``spares_clusters.csv`` names the nearest
+  ungated leaf of each cluster) and its reset or set pin to a reset net;
+- tie a signal to 0 or 1 from the cluster's conb_1.
+
+It cannot:
+
+- add a kind or size of cell that the mix lacks (no clock gate, latch,
+  delay cell or full adder), resize a cell, or repair hold with delay cells;
+- put a new register into a scan chain without changing the chain's length
+  and so the test program; the spare flip-flops are in no chain;
+- drive an SRAM input from a spare at its reach, since those inputs are held
+  to 0.15 ns of slew (SRAM timing);
+- change the clock trees beyond adding a spare flip-flop to a leaf net, which
+  adds that leaf's load and must be timed.
+
+Every such change must be timed and signed off on its own extracted layout,
+as release 1.1 was.
+
 Views
 -----
 
@@ -41,7 +122,8 @@ on-chip variation derates. The clock-to-output arcs do not: a top that
 applies the same late derate of 1.05 to the model's arcs gets the block's own
 figure, and a top without derates reads them about 5% early. In R07
 the slow model agreed with the block's own timing within 0.01 ps on the
-setup arcs and within 3 ps on the clock-to-output arcs without derates.
+setup arcs and within 3 ps on the clock-to-output arcs without derates, and
+so did release 1.1's in R09.
 
 The read-back stops ``make views`` on any read error or warning, on a port
 that the LEF, the three models and the netlist do not all have with the same
@@ -84,16 +166,16 @@ count.
 ============  ===============  =========  ========  ============  ========  ========================
 clock         corner           least, ns  mean, ns  greatest, ns  skew, ns  port registers' mean, ns
 ============  ===============  =========  ========  ============  ========  ========================
-``core_clk``  ss 1.60 V 100 C  3.220      3.318     3.397         0.177     3.432
-``core_clk``  tt 1.80 V 25 C   1.776      1.832     1.875         0.099     1.915
-``core_clk``  ff 1.95 V -40 C  1.184      1.225     1.251         0.067     1.283
-``ring_clk``  ss 1.60 V 100 C  2.229      2.237     2.247         0.019     2.319
-``ring_clk``  tt 1.80 V 25 C   1.222      1.239     1.252         0.030     1.295
-``ring_clk``  ff 1.95 V -40 C  0.812      0.830     0.842         0.031     0.869
+``core_clk``  ss 1.60 V 100 C  3.223      3.320     3.400         0.177     3.434
+``core_clk``  tt 1.80 V 25 C   1.777      1.833     1.876         0.100     1.916
+``core_clk``  ff 1.95 V -40 C  1.185      1.226     1.252         0.067     1.283
+``ring_clk``  ss 1.60 V 100 C  2.230      2.238     2.251         0.021     2.320
+``ring_clk``  tt 1.80 V 25 C   1.223      1.240     1.252         0.030     1.296
+``ring_clk``  ff 1.95 V -40 C  0.812      0.830     0.843         0.030     0.870
 ============  ===============  =========  ========  ============  ========  ========================
 
-The figures come from R07, the layout of release 1.0, as ``make views``
-writes them to ``build/views/cringle_sm_CORNER_clocks.rpt``. A front-end that abuts the
+The figures come from R09, the layout of release 1.1 (release 1.0's in R07
+were within 4 ps of them), as ``make views`` writes them to ``build/views/cringle_sm_CORNER_clocks.rpt``. A front-end that abuts the
 south edge must deliver its own stream and match registers' clock at the
 port registers' mean of the same corner. The specification (Clock trees)
 gives the tree's structure.
@@ -116,7 +198,7 @@ table, at every corner, and carries the constraints' 10% derate for a
 typical-only view. To keep that reach short, the run-time copy of the view
 limits every SRAM input to 0.15 ns, the clock tree's own bound, and the flow
 repairs to it. The worst transition at each pin class of the six SRAMs in
-R07:
+R09 (release 1.1; R07's differed only on the address, 0.104 ns at ss):
 
 =========================  ====  ===============  ===============
 pin class                  pins  worst at ss, ns  worst at ff, ns
@@ -124,7 +206,7 @@ pin class                  pins  worst at ss, ns  worst at ff, ns
 clocks (clk0, clk1)        12    0.140            0.057
 chip selects (csb0, csb1)  12    0.099            0.041
 write enable (web0)        6     0.108            0.045
-address (addr0, addr1)     108   0.104            0.045
+address (addr0, addr1)     108   0.105            0.045
 data in (din0)             192   0.136            0.056
 mask (wmask0, tied)        24    0.001            0.001
 =========================  ====  ===============  ===============
@@ -169,9 +251,9 @@ west edges, or drop vias onto every strap from a chip-level layer above met5
 if the chip has one. The block's static drop is measured that way: the
 sign-off's drop analysis feeds every strap 1 um inside both ends, 124 points
 a net (``[power]`` in the sign-off configuration, written by
-``scripts/power_sources.py`` from the final DEF). In R07 the worst
-drop was 4.55 mV (0.25%) of 1.80 V on the worst rail, against the limit of 3%, with
-the workload's power of 82.8 mW (an estimate, each SRAM at its typical
+``scripts/power_sources.py`` from the final DEF). In R09 (release 1.1) the
+worst drop was 4.55 mV (0.25%) of 1.80 V on the worst rail, against the limit
+of 3%, with the workload's power of 82.9 mW (an estimate, each SRAM at its typical
 view's power plus 3 mW). A chip that feeds only one end of each strap sees
 about four times that drop. The chip's own grid drop adds to the block's, so
 the chip's budget for its grid is what its supply tolerance leaves beyond

@@ -17,6 +17,7 @@ R06    ac7b95a   sign-off         +1.794    0      +0.093    0         0        
 R06    5f7fbbf   sign-off         +1.225    0      +0.079    0         0           467,078
 R07    d2038c9   sign-off         +1.775    0      +0.072    0         0           465,657
 R08    f2579b4   release          +1.775    0      +0.072    0         0           465,657
+R09    c423c4f   sign-off (ECO)   +1.767    0      +0.071    n/a       0           498,479
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
@@ -29,7 +30,9 @@ clock slew at the typical corner; the one at ``5f7fbbf`` is signed off. R07
 is the layout of release 1.0, with the SRAM inputs held to 0.15 ns, copied
 clock gates and less met1 and met2 held back in global routing. R08 is the
 release run, which rebuilt R07 from a clean clone and passed both the whole
-sign-off run and its release bars.
+sign-off run and its release bars. R09 is release 1.1, an engineering change
+on R07's layout, whose area includes 3,192 spare cells; its routing was
+incremental, so no overflow figure applies.
 
 Records:
 
@@ -41,3 +44,4 @@ Records:
 - R06 Signed-off layout
 - R07 Closure: SRAM input slew, clock insertion delay and RC correlation
 - R08 Release 1.0 run
+- R09 Release 1.1: reset configuration changed on the release 1.0 layout

@@ -38,10 +38,86 @@ def read_components(path):
     return cells
 
 
-def unit_of(name):
-    if "." in name and name.startswith("u_"):
-        return name.split(".")[0]
-    return "top level (ports, repair and clock buffers)"
+FANOUT_LIMIT = 64
+PORT_REGISTERS = "port registers (any unit)"
+# Clocks, resets and test ports, which reach registers but not as data
+CONTROL_PORTS = re.compile(r"^(core_clk|ring_clk|core_rst_n|ring_rst_n|scan_en|test_mode|scan_in.*|scan_out.*)$")
+
+
+def read_nets(path):
+    """Signal nets as lists of (instance, pin), with the ports that each reaches."""
+    text = Path(path).read_text()
+    section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.MULTILINE | re.DOTALL)
+    if not section:
+        fail(f"{path} has no nets")
+    nets = []
+    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(2), re.MULTILINE | re.DOTALL):
+        body = match.group(2).split("+")[0]
+        pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body)]
+        ports = [pin for inst, pin in pins if inst == "PIN"]
+        nets.append(([p for p in pins if p[0] != "PIN"], ports))
+    if len(nets) != int(section.group(1)):
+        fail(f"read {len(nets)} nets of {section.group(1)}")
+    return nets
+
+
+def label_units(cells, nets):
+    """Each cell's unit: its name's first level, or the most common unit of its neighbours."""
+    labels = {name: name.split(".")[0] for name, *_ in cells if "." in name and name.startswith("u_")}
+    neighbours = {}
+    for pins, _ in nets:
+        if len(pins) > FANOUT_LIMIT:
+            continue
+        names = {inst for inst, _ in pins}
+        for name in names:
+            neighbours.setdefault(name, set()).update(names)
+    pending = [name for name, *_ in cells if name not in labels]
+    while pending:
+        found = {}
+        for name in pending:
+            votes = {}
+            for other in neighbours.get(name, ()):
+                if other in labels:
+                    votes[labels[other]] = votes.get(labels[other], 0) + 1
+            if votes:
+                found[name] = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+        if not found:
+            break
+        labels.update(found)
+        pending = [name for name in pending if name not in found]
+    return labels
+
+
+def port_registers(cells, nets):
+    """Registers whose data or output reaches a port through buffers and inverters alone."""
+    masters = {name: master for name, master, *_ in cells}
+    buffer = re.compile(r"__(buf|inv|clkbuf|clkinv|dlygate|clkdlybuf|bufinv)")
+    nets_of = {}
+    for index, (pins, _) in enumerate(nets):
+        for inst, _ in pins:
+            nets_of.setdefault(inst, []).append(index)
+    registers = set()
+    seen_nets = set()
+    frontier = [index for index, (_, ports) in enumerate(nets)
+                if any(not CONTROL_PORTS.match(port) for port in ports)]
+    for _ in range(8):
+        following = []
+        for index in frontier:
+            if index in seen_nets:
+                continue
+            seen_nets.add(index)
+            pins, _ = nets[index]
+            if len(pins) > FANOUT_LIMIT:
+                continue
+            for inst, pin in pins:
+                master = masters.get(inst, "")
+                if re.search(r"__sdf", master):
+                    if pin in ("D", "Q"):
+                        registers.add(inst)
+                elif buffer.search(master):
+                    following.extend(nets_of.get(inst, []))
+        frontier = following
+    return registers
 
 
 def read_reach(path):
@@ -58,7 +134,7 @@ def read_reach(path):
     return reach
 
 
-def coverage(cells, prefix, reach, bin_um):
+def coverage(cells, prefix, reach, bin_um, labels, at_ports):
     spares = defaultdict(lambda: defaultdict(list))
     kinds = set()
     for name, master, x, y in cells:
@@ -96,11 +172,15 @@ def coverage(cells, prefix, reach, bin_um):
             share = best / reach[kind]
             if share > worst:
                 worst, worst_kind = share, kind
-        entry = units[unit_of(name)]
-        entry["cells"] += 1
-        entry["within"] += worst <= 1.0
-        if worst > entry["worst"]:
-            entry["worst"], entry["worst_kind"] = worst, worst_kind
+        groups = [labels.get(name, "no unit")]
+        if name in at_ports:
+            groups.append(PORT_REGISTERS)
+        for group in groups:
+            entry = units[group]
+            entry["cells"] += 1
+            entry["within"] += worst <= 1.0
+            if worst > entry["worst"]:
+                entry["worst"], entry["worst_kind"] = worst, worst_kind
     return kinds, units
 
 
@@ -115,18 +195,22 @@ def main():
 
     report(f"reading {options.def_file}")
     cells = read_components(options.def_file)
+    nets = read_nets(options.def_file)
+    labels = label_units(cells, nets)
+    at_ports = port_registers(cells, nets)
+    report(f"{len(cells)} components, {len(nets)} nets, {len(at_ports)} port registers")
     reach = read_reach(options.reach)
     bin_um = min(reach.values())
     if options.self_test:
         # With the spares taken out of one half of the core, cells there lose their reach
         middle = sorted(x for _, _, x, _ in cells)[len(cells) // 2]
         thinned = [c for c in cells if not (c[0].startswith(options.prefix) and c[2] < middle)]
-        _, units = coverage(thinned, options.prefix, reach, bin_um)
+        _, units = coverage(thinned, options.prefix, reach, bin_um, labels, at_ports)
         if all(u["within"] == u["cells"] for u in units.values()):
             fail("self-test: a layout without spares in its western half still passed")
         report("self-test: PASS, a layout without spares in its western half fails")
 
-    kinds, units = coverage(cells, options.prefix, reach, bin_um)
+    kinds, units = coverage(cells, options.prefix, reach, bin_um, labels, at_ports)
     lines = [f"Distance from each logic cell to the nearest spare of every kind ({len(kinds)} kinds), "
              "as a share of that kind's reach", "",
              "reach um: " + ", ".join(f"{kind} {value:.0f}" for kind, value in sorted(reach.items())), "",
@@ -135,8 +219,9 @@ def main():
     within = 0
     for unit in sorted(units):
         entry = units[unit]
-        total += entry["cells"]
-        within += entry["within"]
+        if unit != PORT_REGISTERS:
+            total += entry["cells"]
+            within += entry["within"]
         lines.append(f"{unit:46s} {entry['cells']:7d} {100.0 * entry['within'] / entry['cells']:12.1f}% "
                      f"{100.0 * entry['worst']:8.0f}%  {entry['worst_kind']}")
     lines.append(f"{'all':46s} {total:7d} {100.0 * within / total:12.1f}%")
