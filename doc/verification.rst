@@ -19,16 +19,22 @@ run                     what it drives and checks
                         cycles; worst row latency, and the activity for power
 ``back_to_back``        both streams always valid with full rows; row interval and
                         latency in steady state
-``cases``               every case of the reference model, compared beat for beat
+``cases``               the release's reset frame straight after power-up, with the
+                        ring never written, then every case of the reference model,
+                        each compared beat for beat
 ``lengths``             rows of 0, 1, B-1, B, 255, 256 and 257 points, null beats
 ``advance``             advances on every left point, in bursts and never; rows
                         opening with occluded points and advances before a match
 ``backpressure``        random ``m_match_tready`` on fully matched rows; the first
                         17 beats of a row never held back by pacing
-``config``              updates mid-frame, two and three in a frame, one during a
-                        handshake, a penalty change after a long row, readback
-``frames``              odd-length and one-row frames, misaligned frame starts,
-                        rows over 256 points, the row number wrapping at 2048
+``config``              readback of all 45 ring bits after power-up; updates
+                        mid-frame, two and three in a frame, one during a handshake,
+                        a penalty change after a long row; readback after a ring
+                        reset, a core reset and both, each from every bit away from
+                        its reset value
+``frames``              rows before the first start of frame, odd-length and
+                        one-row frames, misaligned frame starts, rows over 256
+                        points, the row number wrapping at 2048
 ``resets``              each reset alone in mid-traffic, both together, at their
                         minimum lengths, in each cycle of a handshake, updates in
                         a core reset, accesses in the first cycle after release
@@ -37,16 +43,109 @@ run                     what it drives and checks
 
 Every run checks each beat, the AXI4-Stream rules, TREADY and TVALID in and
 after reset, the latency of each row against 640 cycles and a watchdog. The
-runs take about 2.5 s together. The figures of the signed-off run are in the
-README.
+eleven runs took 3.2 s together in Verilator in the sign-off command's bench
+check of release 1.0. The figures of the signed-off run are in the README.
+
+Reset values
+------------
+
+Release 1.1 changes the reset values of three fields (Specification,
+History). The bench takes them from its package, release 1.1's by default
+and release 1.0's when ``CRINGLE_SM_RELEASE_1_0`` is defined, as the RTL
+does. ``design_1_0.json`` defines the macro for the RTL and the bench alike.
+The reference model takes the release as the ``release`` argument of
+``CringleSm``, 1.1 unless told otherwise.
+
+==========================  ===========  ===========
+field                       release 1.0  release 1.1
+==========================  ===========  ===========
+``disparity_max``           64           96
+``orientation_tolerance``   4            3
+``occlusion_penalty``       24           20
+==========================  ===========  ===========
+
+The model's directed cases keep release 1.0's values in the fields that they
+do not set, because each case writes its configuration over the ring before
+its first row, so their files are the same for both releases. The reset
+values are checked in two ways.
+
+The ``config`` run reads the ring back right after power-up and compares each
+of the 45 bits with the specification: the five fields at their reset values,
+``clear_status`` and the four flags at 0. At its end the run moves all 40
+configuration bits away from their reset values (it writes their inverse) and
+sets the four flags, then applies one reset and reads back, three times:
+
+=======================  ========================================================
+reset                    readback
+=======================  ========================================================
+ring reset alone         the reset values, ``update_dropped`` 0, the three core
+                         flags still set
+core reset alone         the written configuration, the three core flags 0,
+                         ``update_dropped`` still set
+both resets              all 45 bits at their reset values
+=======================  ========================================================
+
+The ``cases`` run first replays a frame on the reset values alone, straight
+after power-up and with the ring never written, and compares every match
+beat with the model's file for the release (``tests/cases/reset_1_0`` and
+``reset_1_1``, written by ``model/make_cases.py``). The stimulus is the same
+for both releases. The file's configuration record only names the values
+that the model used, and the bench fails if they are not its own reset
+values. The first row comes before the first start of frame and so runs on
+the active configuration's reset value, the others on the pending one's.
+Most rows hold pairs 100 pixels apart, so that each left point has only its
+own right point in its window.
+
+========================  ==========================================  ==============================
+row                       points                                      matches, 1.0 against 1.1
+========================  ==========================================  ==============================
+before the start          19 pairs that mix the three rows below      9 against 8
+of frame
+0 (start of frame)        19 pairs at disparities of 63.875 to 97     2 against 16, up to 64 and
+                                                                      exactly 96 pixels
+1                         19 pairs with orientation differences of    17 against 10, a difference
+                          0 to 5, some across the wrap                of 4 only in release 1.0
+2                         19 pairs that score 38 to 52, around two    14 against 3
+                          penalties
+3 and the second frame    dense rows, 7.5 pixels apart, at            116 against 122 and
+                          disparities of 88 to 97                     106 against 121
+4                         a scene at disparities of 50 to 96          93 against 104
+========================  ==========================================  ==============================
+
+In release 1.0 the dense rows match at other pairs, because the true ones lie
+beyond the window. Every row gives other matches in the two releases, and
+the model's tests hold that, along with matches beyond 64 pixels and up to
+exactly 96 in release 1.1. A ring readback after the frame must show the
+reset values and no flag.
+
+The model's case ``skip_margins`` holds the choice between a match and a
+skip in every slot above 0. Each of its 78 rows, three for each slot ``k``,
+ends in a left point that can match the right points in slots ``k-1`` and
+``k``. Every right point below them is skipped and every earlier left point
+is occluded, after zero to two advances. In slot ``k``, where the walk
+starts, the match costs one more than the skip in two rows and the same in
+the third, so the skip wins by one unit or the match wins the tie. The
+model's tests show that a comparison of match and skip that is one unit off
+in either direction, in any one slot, moves a match of the case. So does
+bit 7 of the skip forced to 1 in slot 3 (the odd cell of slot pair 1), and
+the ``cases`` run fails on a copy of the RTL with that fault in both
+releases. The copy is not kept in the project.
 
 Coverage and mutants
 --------------------
 
 All runs together reach 99.7% of the RTL's lines and 99.0% of its branches,
-with no exclusion. Of the sign-off command's mutants, the benches catch 27 of
-30 drawn over all modules and 18 of 20 in control logic, against bars of 26
-and 14. These survive:
+with no exclusion, in release 1.1 (R09) as in release 1.0 (R07). The sign-off
+command draws 30 mutants over all modules and 20 in control logic, against
+bars of 26 and 14, and its draw follows the RTL's text. In R09 the benches
+caught 26 and 18 (release 1.0's draw in R07: 27 and 18). Release 1.1's draw
+left one mutant that no earlier release had: bit 7 of the skip candidate
+stuck at 1 in the comparison of slot 3's odd cell. Such a fault changes a
+decision only when the match costs up to 128 more than the skip, and the
+existing cases changed decisions that no backtrace then walked through. The
+model's ``skip_margins`` case, replayed by the ``cases`` run, was added for
+it and fails on a copy of the RTL with that fault, in both releases. These
+survive in both draws:
 
 ==================================================  ==========================================================
 mutant                                              why no test catches it
@@ -91,7 +190,25 @@ script                                  what it holds
                                         ports and supplies alike in the LEF, the models and
                                         the netlist; the slow model within 10 ps of the
                                         layout's own timing on 12 port arcs
+``make start-check``                    the rebuilt release 1.0 netlist, final netlist and
+                                        final DEF have the digests of
+                                        ``runs/release_1_0.sha256``
+``scripts/eco_changes.py``              lists the registers whose next state, clear, preset
+                                        or clock differ from release 1.0's layout, and
+                                        stops on any other kind of difference
+``scripts/spare_reach.py``              the reach of each spare cell at ss within the
+                                        transition and delay bounds
+``scripts/spare_coverage.py``           every logic cell of the final layout lies within
+                                        the reach of a spare of each kind of the mix
 ======================================  ===================================================
+
+On release 1.1 the scan shift and reset X checks run on the final netlist of
+the change, the SRAM clock order on its final stage and the views on its
+layout. ``scripts/eco_changes.py`` checks itself on a copy of release 1.0's
+netlist with one register's data moved, which it must list; its simulation of
+4,096 random states per net can miss a difference that only rare states show,
+so the sign-off command's equivalence proof of the final netlist against the
+new synthesis and the RTL is what closes the change.
 
 Each of them is run once more on inputs that it must reject (``--self-test``
 or a built-in bad case), and fails when it cannot read an input. The scan
@@ -125,13 +242,14 @@ assertion                           clock         what it holds
                                                   cycle in which the core samples
 ==================================  ============  =================================================
 
-The eleven runs make 172 samples between them, the same in both simulators:
-49 in ``cases``, 44 in ``resets``, 24 and 21 in the two ``random`` runs and
-between 2 and 12 in each other run. Of these, 14 carry ``clear_status``
-(``lengths``, ``config``, ``frames``, ``random``). The runs also drop five
-updates during a handshake (``config``, ``random``) and reset the ring six
-times during one (``resets``, ``random`` seed 2), and once the core samples
-after such a reset has already cleared the request. No assertion fails.
+The eleven runs make 183 samples between them, the same in both simulators
+and in both releases: 51 in ``cases``, 44 in ``resets``, 24 and 21 in the two
+``random`` runs, 18 in ``config`` and between 2 and 12 in each other run. Of
+these, 14 carry ``clear_status`` (``lengths``, ``config``, ``frames``,
+``random``). The runs also drop eight updates during a handshake (four in
+``config``, four in ``random``) and reset the ring six times during one
+(``resets``, ``random`` seed 2), and once the core samples after such a reset
+has already cleared the request. No assertion fails.
 
 Each assertion was seen to fail on a broken copy of the ring, which is not
 kept in the project:
@@ -162,6 +280,12 @@ With ``core_clk`` slowed to 45 ns (``+period_ns=45``),
 Not checked
 -----------
 
+- The pending configuration's own reset value is seen only until the ring
+  sends its held configuration again, about 0.33 us (25 ``core_clk``
+  periods) after the core's reset is released in the ``resets`` run. No run
+  is made to start a frame in that time, and the bench accepts either value
+  for a frame that does, so a fault in that value alone could go unseen. The
+  held and the active reset values are checked.
 - Metastability is not simulated. The crossings check holds the synchronizer
   structure, and the assertions above hold the handshake on the held
   configuration in simulation, at the bench's two clock periods.

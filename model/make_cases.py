@@ -439,6 +439,48 @@ def occluded_advances(penalty, window, seed):
     return case
 
 
+def skip_margin_row(window, slot, margin, low, advances, occluded):
+    """The last left point picks between the right points in slots slot-1 and slot.
+
+    Every right point below them is skipped and every earlier left point occluded, so in
+    the top slot, where the walk starts, the match costs margin more than the skip from
+    slot-1 (0 or 1). The skip wins by one unit or the match wins the tie.
+    """
+    blind = dict(orientation=48)
+    passed = [edge(10 + 2 * j, polarity=1) for j in range(advances)]
+    first = 11 + 2 * advances
+    right = passed + [edge(first + t, polarity=1) for t in range(slot - 1)]
+
+    # scores low and low + margin, from the gradient difference alone
+    right += [edge(first + slot - 1 + n, gradient=1700 - 32 * score) for n, score in
+              enumerate((low, low + margin))]
+
+    # occluded points, the first ones waiting, then one advance each
+    column = first + window - 1
+    waiting = max(occluded - advances, 1 if advances else 0)
+    anchor = 10 + window if advances else column
+    left = [edge(anchor - 0.125 * (waiting - n), **blind) for n in range(waiting)]
+    left += [edge(10.5 + 2 * j + window, **blind) for j in range(advances)]
+    left.append(edge(column, gradient=1700))
+    return left, right
+
+
+def skip_margins():
+    window = 64
+    config = case_config(disparity_max=window, occlusion_penalty=24)
+    case = Case("skip_margins", config)
+
+    # three rows for each slot above 0, with other band starts, histories and scores
+    for slot in range(1, BAND):
+        for variant, margin in enumerate((1, 0, 1)):
+            advances = (slot + variant) % 3
+            low = 1 + (13 * slot + 29 * variant) % 46
+            occluded = advances + (slot + 2 * variant) % 3
+            case.row(*skip_margin_row(window, slot, margin, low, advances, occluded),
+                     user=int(slot == 1 and variant == 0))
+    return case
+
+
 # Random scenes
 
 def scene_row(rng, config, count, width):
@@ -522,6 +564,7 @@ def build_cases(band=BAND):
              disparity_window(), zero_window(), occluded_advances(13, 30, 21),
              occluded_advances(46, 20, 22)]
     cases += [random_scene(n, seed) for n, seed in enumerate(RANDOM_SEEDS)]
+    cases.append(skip_margins())
     return cases
 
 

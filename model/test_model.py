@@ -1,5 +1,6 @@
 """Cringle-SM reference model tests"""
 
+import itertools
 import random
 
 import pytest
@@ -513,7 +514,7 @@ def test_case_files(tmp_path):
         assert (tmp_path / name).read_text() == (committed / name).read_text(), name
 
     count = read_words(tmp_path / "count.hex")
-    assert count == [len(CASES)] and 16 <= len(CASES) <= 24
+    assert count == [len(CASES)] and 16 <= len(CASES) <= 25
     assert read_words(tmp_path / "band.hex") == [BAND]
     for name in names:
         lines = (tmp_path / name).read_text().splitlines()
@@ -674,3 +675,56 @@ def test_corrupted_slot_below_after_advance_fails(monkeypatch):
         print(f"{name}: {moved} of {len(block.records)} rows move their match")
         assert moved >= len(block.records) // 3
         assert [int(word, 16) for word in words] != expected_output(name)
+
+
+def test_skip_margins():
+    block = simulated("skip_margins")
+    penalty = block.records[0].config.occlusion_penalty
+    assert len(block.records) == 3 * (BAND - 1)
+    for number, record in enumerate(block.records):
+        slot, margin = 1 + number // 3, (1, 0, 1)[number % 3]
+        last = len(record.left) - 1
+        top = len(record.right) - 1
+        assert record.sweep.advances[last] == 0 and top == record.sweep.starts[last] + slot
+
+        # in the top slot the match costs margin more than the skip, and less than the occlusion
+        previous, current = record.sweep.values[last], record.sweep.values[last + 1]
+        match = previous[slot] + score(record.left[last], record.right[top])
+        assert match - (current[slot] + penalty) == margin
+        assert match < previous[slot + 1] + penalty
+        assert record.pairs == [(last, top - margin)]
+    assert {sum(record.sweep.advances) for record in block.records} == {0, 1, 2}
+
+
+def slot_fault(monkeypatch, slot, match_beats_skip):
+    """Compare the match with the skip another way in one slot.
+
+    The sweep calls choose() once for each slot of a left point, in slot order.
+    """
+    calls = itertools.count()
+    choose = model.choose
+
+    def chosen(match, occluded, skipped):
+        if next(calls) % BAND != slot:
+            return choose(match, occluded, skipped)
+        if match <= occluded and match_beats_skip(match, skipped):
+            return match, model.MATCH
+        if occluded <= skipped:
+            return occluded, model.LEFT_OCCLUDED
+        return skipped, model.RIGHT_SKIPPED
+
+    monkeypatch.setattr(model, "choose", chosen)
+
+
+@pytest.mark.parametrize("slot", range(1, BAND))
+def test_skip_comparison_faults_fail(monkeypatch, slot):
+    expected = expected_output("skip_margins")
+    faults = {"skip wins ties": lambda match, skipped: match < skipped,
+              "match wins by one": lambda match, skipped: match <= skipped + 1}
+    if slot == 3:
+        faults["bit 7 of the skip set"] = lambda match, skipped: match <= skipped | 128
+    for name, fault in faults.items():
+        with monkeypatch.context() as patch:
+            slot_fault(patch, slot, fault)
+            words, _ = simulated_words("skip_margins")
+        assert [int(word, 16) for word in words] != expected, name

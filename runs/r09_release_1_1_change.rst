@@ -165,7 +165,10 @@ added (3,192 spares, 6 gates and 12 registers), 17 removed (12 registers
 under their old names and 5 gates), 0 resized, 0 moved and 881 nets
 rerouted. The 17 placement and 480 clock-tree exceptions are the names
 listed in ``[frozen]`` with their reason: every spare flip-flop counts as a
-clock-tree sink although its clock is held low.
+clock-tree sink although its clock is held low. The check does not count
+filler and decoupling cells as placed cells, so the 4,932 that gave way need
+no entry; ``build/eco/reports/spares_removed_fillers.txt`` and the patch
+report list them by name.
 
 ================================  ============  ============
 figure                            release 1.0   release 1.1
