@@ -387,10 +387,12 @@ scan-check: $(PLACED_DEF)
 	python3 scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --report $(FLOW_DIR)/reports/scan_chains.rpt \
 	  --simulate '$(SIMULATE_TEMPLATE)' --out $(CHECKS_DIR)/scan --self-test
 
+# The placed layout is release 1.0's, so its RTL is simulated with release 1.0's define
 X_NETLIST ?= $(STITCHED_NETLIST)
+X_DEFINES ?= $(RELEASE_1_0_DEFINES)
 
 x-check: $(PLACED_DEF)
-	python3 scripts/reset_x_check.py --netlist $(X_NETLIST) \
+	python3 scripts/reset_x_check.py --netlist $(X_NETLIST) $(addprefix --define ,$(X_DEFINES)) \
 	  --simulate '$(SIMULATE_TEMPLATE)' --out $(CHECKS_DIR)/xprop --self-test
 
 # Sign-off
@@ -418,7 +420,8 @@ scan-check-final: $(RELEASE_DIR)/final.def
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(RELEASE_DIR)/cringle_sm_final.v
 
 x-check-final: $(RELEASE_DIR)/final.def
-	$(MAKE) --no-print-directory x-check X_NETLIST=$(RELEASE_DIR)/cringle_sm_final.v
+	$(MAKE) --no-print-directory x-check X_NETLIST=$(RELEASE_DIR)/cringle_sm_final.v \
+	  X_DEFINES="$(if $(filter 1.0,$(RELEASE)),$(RELEASE_1_0_DEFINES))"
 
 # RC correlation and fit
 # Sign-off extracts with OpenRCX in OpenROAD, which reads the kit's rules as the

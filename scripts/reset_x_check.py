@@ -43,10 +43,11 @@ def kit_models():
     return models
 
 
-def write_file_list(path, design_files):
+def write_file_list(path, design_files, defines=()):
     # Give the flip-flop models a 1 ns clock-to-output delay, so that a
     # buffered or gated clock cannot race the data in the netlist.
     lines = ["+define+FUNCTIONAL", "+define+UNIT_DELAY=#1"]
+    lines += [f"+define+{define}" for define in defines]
     lines += [f"-v {model}" for model in kit_models()]
     lines += [str(SRAM_MODEL.resolve())]
     for design_file in design_files:
@@ -57,11 +58,11 @@ def write_file_list(path, design_files):
     path.write_text("\n".join(lines) + "\n")
 
 
-def simulate(template, label, design_files, folder, timeout):
+def simulate(template, label, design_files, folder, timeout, defines=()):
     folder.mkdir(parents=True, exist_ok=True)
     file_list = folder / "files.f"
     log_path = folder / "simulation.log"
-    write_file_list(file_list, design_files)
+    write_file_list(file_list, design_files, defines)
     command = shlex.split(template.format(files=file_list, top=TOP))
     print(f"reset_x_check: simulating the {label}, log {log_path}", flush=True)
     start = time.monotonic()
@@ -118,6 +119,7 @@ def main():
     parser.add_argument("--designs", default="rtl,netlist", help="comma-separated: rtl, netlist")
     parser.add_argument("--out", type=Path, default=Path("build/own_checks/xprop"))
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--define", action="append", default=[], help="RTL define of the release, NAME")
     parser.add_argument("--self-test", action="store_true",
                         help="also run an RTL copy whose ring shift register has no reset, which must fail")
     args = parser.parse_args()
@@ -137,7 +139,7 @@ def main():
                 design_files = [args.netlist]
             else:
                 raise CheckError(f"unknown design {design}")
-            failed = simulate(args.simulate, design, design_files, args.out / design, args.timeout)
+            failed = simulate(args.simulate, design, design_files, args.out / design, args.timeout, args.define)
         except CheckError as error:
             print(f"reset_x_check: {error}")
             print(f"reset_x_check: {design} FAIL, could not be checked")
