@@ -195,7 +195,7 @@ $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).stamp
 	test -s $$@
 endef
 
-$(eval $(call eco_stage,patch,$(FLOW_DIR)/final.odb $(ECO_PATCH)))
+$(eval $(call eco_stage,patch,$(FLOW_DIR)/final.def $(ECO_PATCH)))
 $(eval $(call eco_stage,spares,$(ECO_DIR)/patch.odb))
 $(eval $(call eco_stage,route,$(ECO_DIR)/spares.odb))
 
