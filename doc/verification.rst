@@ -144,17 +144,24 @@ stuck at 1 in the comparison of slot 3's odd cell. Such a fault changes a
 decision only when the match costs up to 128 more than the skip, and the
 existing cases changed decisions that no backtrace then walked through. The
 model's ``skip_margins`` case, replayed by the ``cases`` run, was added for
-it and fails on a copy of the RTL with that fault, in both releases. These
-survive in both draws:
+it and fails on a copy of the RTL with that fault, in both releases; with it,
+the release run R10 caught 27 of 30 and 18 of 20. These survive in every
+draw so far:
 
 ==================================================  ==========================================================
 mutant                                              why no test catches it
 ==================================================  ==========================================================
-backtrace clock-gate enable stuck at 1              the idle backtrace stays clocked; it costs power and
-                                                    changes no output
+backtrace's ``unit_busy`` (its clock gate's          the idle backtrace stays clocked; with the enable low no
+enable) stuck at 1                                  register of the backtrace or its match queue updates, so
+                                                    an extra edge changes no state and costs only power
 array clock gate's test enable stuck at 1           the array stays clocked between rows, and its cells hold
                                                     their values on empty cycles anyway
-prefetch queue's wrap constant, bit 0 stuck at 0    the constant is 0 already
+left point queue's ``write_pointer`` bit 0 stuck    the held pointer loses bit 0 only in a cycle without a
+at 0 on its hold path                               push; a row's left pushes are one unbroken run, because
+                                                    the right queue never runs dry at the fixed read latency
+                                                    and the left point is never held, so an odd pointer is
+                                                    held only after the row's last push and is cleared by
+                                                    the next take or reset before any write
 bucketer's ``beat != 511`` stuck at 1               a row reaches beat 512 only after the rows ahead have
                                                     ended, when pacing no longer limits it
 slot -1 source after an advance, bit 2 stuck at 1   this operand is used only when slot pair 0 is idle in the
@@ -162,6 +169,19 @@ slot -1 source after an advance, bit 2 stuck at 1   this operand is used only wh
                                                     only when its right-point queue runs dry, which its six
                                                     entries prevent at the fixed read latency
 ==================================================  ==========================================================
+
+The first and the queue's mutant were shown to change nothing on every
+reachable state: by a simulation probe over all runs of both releases (the
+backtrace's full state compared across every idle clock edge; no push ever
+following an odd held pointer) and by k-induction proofs on a copy of the
+RTL, each of which failed on a deliberately broken copy. The proofs are not
+kept in the project, and they model the clock gate as always open, drop the
+RTL's own assertions and, for the backtrace, assume its two schedule
+assertions. A one-cycle hold of the left point, forced in a scratch copy,
+makes the bench catch the queue's mutant at once; the queue's equivalence
+rests on the four-cycle read latency and the queue depth. The gate's
+``right_waiting`` hold is unreachable in this configuration for the same
+reason, so any mutant on that path survives the same way.
 
 The last one is a weakness: the array's handling of a gap right before an
 advance is reached by no test of the block. Stimulus with rows that open

@@ -18,6 +18,7 @@ R06    5f7fbbf   sign-off         +1.225    0      +0.079    0         0        
 R07    d2038c9   sign-off         +1.775    0      +0.072    0         0           465,657
 R08    f2579b4   release          +1.775    0      +0.072    0         0           465,657
 R09    c423c4f   sign-off (ECO)   +1.767    0      +0.071    n/a       0           498,479
+R10    6f4e317   release (ECO)    +1.767    0      +0.071    n/a       0           498,479
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
@@ -32,7 +33,9 @@ clock gates and less met1 and met2 held back in global routing. R08 is the
 release run, which rebuilt R07 from a clean clone and passed both the whole
 sign-off run and its release bars. R09 is release 1.1, an engineering change
 on R07's layout, whose area includes 3,192 spare cells; its routing was
-incremental, so no overflow figure applies.
+incremental, so no overflow figure applies. R10 is release 1.1's release run,
+which rebuilt R09 from a clean clone, passed its release bars and signed
+release 1.0 off on its own again.
 
 Records:
 
@@ -45,3 +48,4 @@ Records:
 - R07 Closure: SRAM input slew, clock insertion delay and RC correlation
 - R08 Release 1.0 run
 - R09 Release 1.1: reset configuration changed on the release 1.0 layout
+- R10 Release 1.1 run

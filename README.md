@@ -24,9 +24,12 @@ patched (6 gates added, 12 registers replaced by the scan cell of the other
 reset kind, 5 gates removed), 3,192 spare cells were laid down in 228
 clusters for the next change, and only the changed nets were routed again.
 Pins, pin order, outline, supply pins, clock trees and the place of every
-other cell are those of release 1.0. Its figures come from the layout of
-record R09 in `runs/`, built at commit `c423c4f`, on which the whole sign-off
-run ended in **SIGNOFF PASS**; `doc/integration.rst` (Release 1.1) says what
+other cell are those of release 1.0. Its release commit is `6f4e317`. Its
+figures come from the layout of record R09 in `runs/`, built at commit
+`c423c4f`, on which the whole sign-off run ended in **SIGNOFF PASS**. The
+release run (R10) rebuilt the same layout, byte for byte, from a clean clone
+of `6f4e317`: `make signoff` and `signoff run --release` ended in **SIGNOFF
+PASS**, and so did `make signoff RELEASE=1.0` for release 1.0 on its own; `doc/integration.rst` (Release 1.1) says what
 changed for the integrator. Power and static drop rest on the SRAMs'
 typical-only view and are estimates.
 
@@ -54,7 +57,7 @@ typical-only view and are estimates.
 | DRC (KLayout deck), LVS, antennas | clean | 0 markers, pass, pass | same | R09 / R07 sign-off |
 | hand-off views read back | no error, ports and supplies alike | pass; LEF pins as release 1.0's, port arcs within 17 ps | pass | R09 `make views`, `make compare-views` |
 | coverage of lines and branches | >= 90% | 99.7% and 99.0% | same | R09 / R07 sign-off |
-| mutants caught, all and control | >= 85% and 70% | 26 of 30 and 18 of 20 | 27 of 30, 18 of 20 | R09 / R07 sign-off |
+| mutants caught, all and control | >= 85% and 70% | 27 of 30 and 18 of 20 (26 in R09, before the `skip_margins` case) | 27 of 30, 18 of 20 | R10 / R07 sign-off |
 | scan chains | 8 in core_clk, 1 in ring_clk | 9 of 9 shift correctly | 9 of 9 | R09 / R07 own checks |
 | control outputs after reset | never unknown | 0 unknown, RTL and netlist | 0 | R09 / R07 own checks |
 
