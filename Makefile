@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all tech synth synth-eco place route final views eco ci ci-flow ci-flow-log ci-floorplan equivalence early clean FORCE
+.PHONY: all tech synth place route final views eco ci ci-flow ci-flow-log ci-floorplan equivalence early clean FORCE
 all: place
 
 # Technology set-up
@@ -53,33 +53,62 @@ $(TECH_DIR)/setup.tcl: $(TECH_DIR)/tech.stamp
 tech: $(TECH_DIR)/setup.tcl
 
 # Synthesis
-# Release 1.1 is an ECO on the layout of release 1.0. The layout's start is release
-# 1.0's netlist, synthesized from the same RTL with RELEASE_1_0_DEFINES, which select
-# release 1.0's reset configuration; the ECO takes the netlist of the RTL as it stands.
-RELEASE_1_0_DEFINES := CRINGLE_SM_RELEASE_1_0
-ECO_SYNTH_DIR := $(BUILD)/synth_eco
-ECO_NETLIST := $(ECO_SYNTH_DIR)/cringle_sm.v
+# Release 1.0 is synthesized from rtl/. Each later release is an engineering change
+# whose RTL is a patched copy (see Release sources below), synthesized the same way.
+SYNTH_1_1_DIR := $(BUILD)/synth_1_1
+NETLIST_1_1 := $(SYNTH_1_1_DIR)/cringle_sm.v
 
-# $(call synthesis,folder,defines)
+# $(call synthesis,folder,RTL files,inputs)
 define synthesis
-$(1)/synth.stamp: $(TECH_DIR)/setup.tcl FORCE
-	$$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,synthesis) band=$(BAND) defines=$(2) $$(SYNTHESIS_VERSION))
+$(1)/synth.stamp: $(TECH_DIR)/setup.tcl $(3) FORCE
+	$$(call stamp,$(2) tools/synth.tcl $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,synthesis) band=$(BAND) $$(SYNTHESIS_VERSION))
 
 $(1)/cringle_sm.v: $(1)/synth.stamp
-	@echo "synth: margin $$(call margin,synthesis) ns, $(THREADS) threads, defines $(or $(2),none)"
-	env TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(1) SDC=$(FUNC_SDC) RTL_FILES="$(RTL)" BAND=$(BAND) \
-	  RTL_DEFINES="$(2)" STAGE_MARGIN_NS=$$(call margin,synthesis) THREADS=$(THREADS) \
+	@echo "synth: $(1), margin $$(call margin,synthesis) ns, $(THREADS) threads"
+	env TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(1) SDC=$(FUNC_SDC) RTL_FILES="$(2)" BAND=$(BAND) \
+	  STAGE_MARGIN_NS=$$(call margin,synthesis) THREADS=$(THREADS) \
 	  $$(SYNTHESIZE) 2>&1 | tee $(1)/synth.log | grep -E '^synth:|FLOW-04|ERROR'
 	test -s $$@
 	@cat $(1)/cell_count.txt
 endef
 
-$(eval $(call synthesis,$(SYNTH_DIR),$(RELEASE_1_0_DEFINES)))
-$(eval $(call synthesis,$(ECO_SYNTH_DIR),))
+# Release sources
+# A release's RTL, bench, model and cases are the previous release's with its patch
+# from eco/ applied, in a copy under build/. The copy is made again when a source or
+# a patch changes.
+SOURCE_FOLDERS := rtl tb model tests
+SOURCE_FILES := $(sort $(shell git ls-files $(SOURCE_FOLDERS) 2>/dev/null || find $(SOURCE_FOLDERS) -type f))
+SRC_1_1 := $(BUILD)/src_1_1
+RTL_1_1 := $(patsubst rtl/%,$(SRC_1_1)/rtl/%,$(RTL))
+
+# $(call release_source,folder,patches)
+define release_source
+$(1)/source.stamp: FORCE
+	$$(call stamp,$(SOURCE_FILES) $(2),)
+
+$(1)/copied: $(1)/source.stamp
+	@echo "source: $(1) from release 1.0 with $(2)"
+	rm -rf $(1).new && mkdir -p $(1).new
+	cp -r $(SOURCE_FOLDERS) $(1).new/
+	for patch in $(2); do patch -s -p1 --no-backup-if-mismatch -d $(1).new < $$$$patch || exit 1; done
+	rm -rf $(1)/rtl $(1)/tb $(1)/model $(1)/tests && mv $(1).new/* $(1)/ && rmdir $(1).new
+	touch $$@
+endef
+
+$(eval $(call release_source,$(SRC_1_1),eco/release_1_1.patch))
+
+.PHONY: sources
+sources: $(SRC_1_1)/copied
+
+$(RTL_1_1): $(SRC_1_1)/copied
+
+$(eval $(call synthesis,$(SYNTH_DIR),$(RTL),))
+$(eval $(call synthesis,$(SYNTH_1_1_DIR),$(RTL_1_1),$(SRC_1_1)/copied))
 
 synth: $(NETLIST)
 
-synth-eco: $(ECO_NETLIST)
+.PHONY: synth-1.1
+synth-1.1: $(NETLIST_1_1)
 
 # Layout stages
 # Each stage script runs from the repository's root and saves $(FLOW_DIR)/STAGE.odb.
@@ -165,115 +194,121 @@ final: $(FLOW_DIR)/final.def
 
 # Release 1.1 engineering change
 # The change starts from release 1.0's final layout. The registers whose next state
-# differs between its netlist and the current RTL's are found, their cones are copied
+# differs between its netlist and release 1.1's are found, their cones are copied
 # into the layout, spare cells are laid down, and only the nets whose pins changed are
 # routed again.
-ECO_DIR := $(BUILD)/eco
-ECO_SCRIPTS := flow/eco
-ECO_SHARED := $(ECO_SCRIPTS)/eco_common.tcl $(FLOW_SHARED) $(ROUTE_SHARED)
-ECO_PATCH := $(ECO_DIR)/changes.tcl
+ECO_1_1_DIR := $(BUILD)/eco_1_1
+ECO_1_1_SCRIPTS := flow/eco_1_1
+ECO_1_1_SHARED := $(ECO_1_1_SCRIPTS)/eco_common.tcl $(FLOW_SHARED) $(ROUTE_SHARED)
+ECO_1_1_PATCH := $(ECO_1_1_DIR)/changes.tcl
 
-$(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) scripts/eco_changes.py $(TECH_DIR)/setup.tcl $(FLOW_DIR)/final.def
-	@mkdir -p $(ECO_DIR)/reports
+$(ECO_1_1_PATCH): $(NETLIST) $(NETLIST_1_1) scripts/eco_changes.py $(TECH_DIR)/setup.tcl $(FLOW_DIR)/final.def
+	@mkdir -p $(ECO_1_1_DIR)/reports
 	sha256sum -c runs/release_1_0.sha256
-	python3 scripts/eco_changes.py --old $(FLOW_DIR)/cringle_sm_final.v --new $(ECO_NETLIST) --tech $(TECH_DIR) \
-	  --out $@ --report $(ECO_DIR)/reports/changes.rpt --self-test
+	python3 scripts/eco_changes.py --old $(FLOW_DIR)/cringle_sm_final.v --new $(NETLIST_1_1) --tech $(TECH_DIR) \
+	  --out $@ --report $(ECO_1_1_DIR)/reports/changes.rpt --self-test
 
-# $(call eco_stage,stage,inputs)
+# $(call eco_stage,release folder,scripts,stage,inputs,start database,settings)
 define eco_stage
-$(ECO_DIR)/$(1).stamp: $(2) FORCE
-	$$(call stamp,$(ECO_SCRIPTS)/$(1).tcl $(ECO_SHARED) $(2) $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,detailed_route) $$(LAYOUT_VERSION))
+$(1)/$(3).stamp: $(4) FORCE
+	$$(call stamp,$(2)/$(3).tcl $(2)/eco_common.tcl $(FLOW_SHARED) $(ROUTE_SHARED) $(4) $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,detailed_route) $(6) $$(LAYOUT_VERSION))
 
-$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).stamp
-	@mkdir -p $(ECO_DIR)/reports
-	@echo "eco: $(1), margin $$(call margin,detailed_route) ns, $(THREADS) threads"
-	env FLOW_DIR=$(ECO_DIR) TECH_DIR=$(TECH_DIR) SDC=$(FUNC_SDC) ECO_START_DB=$(FLOW_DIR)/final.odb \
-	  ECO_PATCH=$(ECO_PATCH) STAGE=$(1) STAGE_MARGIN_NS=$$(call margin,detailed_route) THREADS=$(THREADS) \
-	  $$(call LAYOUT_RUN,$(ECO_SCRIPTS)/$(1).tcl) > $(ECO_DIR)/$(1).log 2>&1 \
-	  || { tail -n 30 $(ECO_DIR)/$(1).log; echo "eco: $(1) failed, see $(ECO_DIR)/$(1).log"; exit 1; }
-	@grep -E '^$(1): ' $(ECO_DIR)/$(1).log || true
+$(1)/$(3).odb: $(1)/$(3).stamp
+	@mkdir -p $(1)/reports
+	@echo "eco: $(1) $(3), margin $$(call margin,detailed_route) ns, $(THREADS) threads"
+	env FLOW_DIR=$(1) TECH_DIR=$(TECH_DIR) SDC=$(FUNC_SDC) ECO_START_DB=$(5) $(6) \
+	  STAGE=$(3) STAGE_MARGIN_NS=$$(call margin,detailed_route) THREADS=$(THREADS) \
+	  $$(call LAYOUT_RUN,$(2)/$(3).tcl) > $(1)/$(3).log 2>&1 \
+	  || { tail -n 30 $(1)/$(3).log; echo "eco: $(3) failed, see $(1)/$(3).log"; exit 1; }
+	@grep -E '^$(3): ' $(1)/$(3).log || true
 	test -s $$@
 endef
 
-$(eval $(call eco_stage,patch,$(FLOW_DIR)/final.def $(ECO_PATCH)))
-$(eval $(call eco_stage,spares,$(ECO_DIR)/patch.odb))
-$(eval $(call eco_stage,route,$(ECO_DIR)/spares.odb))
+$(eval $(call eco_stage,$(ECO_1_1_DIR),$(ECO_1_1_SCRIPTS),patch,$(FLOW_DIR)/final.def $(ECO_1_1_PATCH),$(FLOW_DIR)/final.odb,ECO_PATCH=$(ECO_1_1_PATCH)))
+$(eval $(call eco_stage,$(ECO_1_1_DIR),$(ECO_1_1_SCRIPTS),spares,$(ECO_1_1_DIR)/patch.odb,$(FLOW_DIR)/final.odb,))
+$(eval $(call eco_stage,$(ECO_1_1_DIR),$(ECO_1_1_SCRIPTS),route,$(ECO_1_1_DIR)/spares.odb,$(FLOW_DIR)/final.odb,))
 
-.PHONY: eco-patch eco-spares eco-route eco-final
-eco-patch: $(ECO_DIR)/patch.odb
-eco-spares: $(ECO_DIR)/spares.odb
-eco-route: $(ECO_DIR)/route.odb
+# Final layout of an engineering change, written as release 1.0's is
+# $(call eco_final,release folder,netlist)
+define eco_final
+$(1)/final.stamp: $(1)/route.odb FORCE
+	$$(call stamp,$(FINAL_SCRIPTS) $(FLOW_SHARED) $(ROUTE_SHARED) $(1)/route.odb $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),from=route $$(LAYOUT_VERSION))
 
-# Final layout of release 1.1, written as release 1.0's is
-ECO_FINAL_FILES := $(addprefix $(ECO_DIR)/,final.odb final.gds cringle_sm_final.v \
-  final_slow.spef final_typical.spef final_fast.spef reports/final.png)
+$(1)/final.def: $(1)/final.stamp
+	@echo "eco: $(1) final, $(THREADS) threads"
+	env FLOW_DIR=$(1) TECH_DIR=$(TECH_DIR) NETLIST=$(2) SDC=$(FUNC_SDC) FINAL_STAGE=route \
+	  STAGE=final STAGE_MARGIN_NS=$$(call margin,signoff) THREADS=$(THREADS) \
+	  $$(call LAYOUT_RUN,$(FLOW_SCRIPTS)/final.tcl) > $(1)/final.log 2>&1 \
+	  || { tail -n 30 $(1)/final.log; echo "eco: final failed, see $(1)/final.log"; exit 1; }
+	python3 scripts/check_sram_clock_order.py $(1)/reports/final_sram_clock.rpt
+	for file in $(addprefix $(1)/,final.odb final.gds cringle_sm_final.v final_slow.spef final_typical.spef final_fast.spef reports/final.png); do \
+	  test -s $$$$file || { echo "eco: $$$$file is missing"; exit 1; }; done
+	test -s $$@
+endef
 
-$(ECO_DIR)/final.stamp: $(ECO_DIR)/route.odb FORCE
-	$(call stamp,$(FINAL_SCRIPTS) $(FLOW_SHARED) $(ROUTE_SHARED) $(ECO_DIR)/route.odb $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),from=route $(LAYOUT_VERSION))
+$(eval $(call eco_final,$(ECO_1_1_DIR),$(NETLIST_1_1)))
 
-$(ECO_DIR)/final.def: $(ECO_DIR)/final.stamp
-	@echo "eco: final, $(THREADS) threads"
-	env FLOW_DIR=$(ECO_DIR) TECH_DIR=$(TECH_DIR) NETLIST=$(ECO_NETLIST) SDC=$(FUNC_SDC) FINAL_STAGE=route \
-	  STAGE=final STAGE_MARGIN_NS=$(call margin,signoff) THREADS=$(THREADS) \
-	  $(call LAYOUT_RUN,$(FLOW_SCRIPTS)/final.tcl) > $(ECO_DIR)/final.log 2>&1 \
-	  || { tail -n 30 $(ECO_DIR)/final.log; echo "eco: final failed, see $(ECO_DIR)/final.log"; exit 1; }
-	python3 scripts/check_sram_clock_order.py $(ECO_DIR)/reports/final_sram_clock.rpt
-	for file in $(ECO_FINAL_FILES); do test -s $$file || { echo "eco: $$file is missing"; exit 1; }; done
-	test -s $@
+.PHONY: eco-1.1
+eco-1.1: $(ECO_1_1_DIR)/final.def
 
-eco-final: $(ECO_DIR)/final.def
-
-# Start of the change
-# The rebuilt release 1.0 netlist and layout must be exactly those of release 1.0,
-# whose digests runs/release_1_0.sha256 holds.
-.PHONY: start-check
+# Starts of the changes
+# The rebuilt release 1.0 netlist and layout must be exactly release 1.0's, and the
+# rebuilt release 1.1 layout exactly release 1.1's, whose digests runs/ holds.
+.PHONY: start-check start-check-1.1
 start-check: $(FLOW_DIR)/final.def $(NETLIST)
 	test -s $(FLOW_DIR)/cringle_sm_final.v
 	sha256sum -c runs/release_1_0.sha256
 
-# Views of release 1.1 against release 1.0's: LEF pins and Liberty arcs
+start-check-1.1: $(ECO_1_1_DIR)/final.def $(NETLIST_1_1)
+	sha256sum -c runs/release_1_1.sha256
+
+# Views of a release against the release before it: LEF pins and Liberty arcs
 .PHONY: compare-views
 compare-views:
-	$(MAKE) --no-print-directory views RELEASE=1.0
-	$(MAKE) --no-print-directory views RELEASE=1.1
-	python3 scripts/compare_releases.py --old $(BUILD)/views_1_0 --new $(BUILD)/views \
-	  --report $(BUILD)/views/compare_1_0.rpt
+	$(MAKE) --no-print-directory views RELEASE=$(PREVIOUS_RELEASE)
+	$(MAKE) --no-print-directory views RELEASE=$(RELEASE)
+	python3 scripts/compare_releases.py --old $(BUILD)/views_$(subst .,_,$(PREVIOUS_RELEASE)) --new $(VIEWS_DIR) \
+	  --report $(VIEWS_DIR)/compare_$(subst .,_,$(PREVIOUS_RELEASE)).rpt
 
 # Spare cells: reach of a metal-only change, coverage of the logic and a picture
-SPARE_REACH := $(ECO_DIR)/spare_reach.csv
+SPARE_REACH := $(ECO_1_1_DIR)/spare_reach.csv
 .PHONY: spare-coverage spare-picture
 
 $(SPARE_REACH): scripts/spare_reach.py tech/rc_fitted.csv $(FUNC_SDC) runs/signoff.csv
-	@mkdir -p $(ECO_DIR)/reports
-	python3 scripts/spare_reach.py --self-test --csv $@ > $(ECO_DIR)/reports/spare_reach.rpt
-	@tail -n 9 $(ECO_DIR)/reports/spare_reach.rpt
+	@mkdir -p $(ECO_1_1_DIR)/reports
+	python3 scripts/spare_reach.py --self-test --csv $@ > $(ECO_1_1_DIR)/reports/spare_reach.rpt
+	@tail -n 9 $(ECO_1_1_DIR)/reports/spare_reach.rpt
 
-spare-coverage: $(ECO_DIR)/final.def $(SPARE_REACH)
-	python3 scripts/spare_coverage.py --self-test --def $(ECO_DIR)/final.def --reach $(SPARE_REACH) \
-	  --report $(ECO_DIR)/reports/spare_coverage.rpt
+spare-coverage: $(ECO_1_1_DIR)/final.def $(SPARE_REACH)
+	python3 scripts/spare_coverage.py --self-test --def $(ECO_1_1_DIR)/final.def --reach $(SPARE_REACH) \
+	  --report $(ECO_1_1_DIR)/reports/spare_coverage.rpt
 
-spare-picture: $(ECO_DIR)/final.def
-	env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) LAYOUT_DEF=$(ECO_DIR)/final.def \
+spare-picture: $(ECO_1_1_DIR)/final.def
+	env QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) LAYOUT_DEF=$(ECO_1_1_DIR)/final.def \
 	  LAYOUT_IMAGE=runs/spare_cells.png LAYOUT_IMAGE_WIDTH=800 LAYOUT_HIGHLIGHT='spare_*' \
-	  openroad -no_splash -exit flow/layout_image.tcl > $(ECO_DIR)/reports/spare_picture.log 2>&1 \
-	  || { tail -n 20 $(ECO_DIR)/reports/spare_picture.log; exit 1; }
-	@grep '^layout_image:' $(ECO_DIR)/reports/spare_picture.log
+	  openroad -no_splash -exit flow/layout_image.tcl > $(ECO_1_1_DIR)/reports/spare_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_1_1_DIR)/reports/spare_picture.log; exit 1; }
+	@grep '^layout_image:' $(ECO_1_1_DIR)/reports/spare_picture.log
 
 # Release
-# The release whose views are built and signed off: 1.1, the engineering change, or
-# 1.0, the layout that it starts from (make signoff RELEASE=1.0)
+# The release whose views are built and signed off: 1.1 by default, or 1.0
+# (make signoff RELEASE=1.0)
 RELEASE ?= 1.1
 ifeq ($(RELEASE),1.0)
 RELEASE_DIR := $(FLOW_DIR)
-RELEASE_CONFIG := signoff/cringle_sm_1_0.toml
-VIEWS_DIR := $(BUILD)/views_1_0
-else ifeq ($(RELEASE),1.1)
-RELEASE_DIR := $(ECO_DIR)
 RELEASE_CONFIG := signoff/cringle_sm.toml
-VIEWS_DIR := $(BUILD)/views
+RELEASE_RTL := rtl
+RELEASE_NETLIST := $(NETLIST)
+else ifeq ($(RELEASE),1.1)
+RELEASE_DIR := $(ECO_1_1_DIR)
+RELEASE_CONFIG := signoff/cringle_sm_1_1.toml
+RELEASE_RTL := $(SRC_1_1)/rtl
+RELEASE_NETLIST := $(NETLIST_1_1)
+PREVIOUS_RELEASE := 1.0
 else
 $(error RELEASE is 1.0 or 1.1)
 endif
+VIEWS_DIR := $(BUILD)/views_$(subst .,_,$(RELEASE))
 
 # Hand-off views
 # Each Liberty view comes from a session with its corner alone, so that no other corner
@@ -356,15 +391,14 @@ ci-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --self-test
 
 # Equivalence of the stitched netlist with the RTL
-# The placed layout is release 1.0's, so the RTL is read with release 1.0's defines.
 equivalence: $(PLACED_DEF) $(NETLIST)
 	$(EQUIVALENCE_RUN) --netlist $(STITCHED_NETLIST) --stages $(SYNTH_DIR)/stages \
 	  --tech $(TECH_DIR) --out $(EQUIVALENCE_DIR) --threads $(THREADS) $(if $(BAND),--band $(BAND)) \
-	  $(addprefix --define ,$(RELEASE_1_0_DEFINES)) $(RTL)
+	  $(RTL)
 
 # Early sign-off on the placed layout, which is release 1.0's
 early: $(PLACED_DEF)
-	signoff run signoff/cringle_sm_1_0.toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
+	signoff run signoff/cringle_sm.toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # Continuous integration
 ci:
@@ -387,12 +421,12 @@ scan-check: $(PLACED_DEF)
 	python3 scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --report $(FLOW_DIR)/reports/scan_chains.rpt \
 	  --simulate '$(SIMULATE_TEMPLATE)' --out $(CHECKS_DIR)/scan --self-test
 
-# The placed layout is release 1.0's, so its RTL is simulated with release 1.0's define
+# The netlist is simulated against the RTL of its own release.
 X_NETLIST ?= $(STITCHED_NETLIST)
-X_DEFINES ?= $(RELEASE_1_0_DEFINES)
+X_RTL ?= rtl
 
 x-check: $(PLACED_DEF)
-	python3 scripts/reset_x_check.py --netlist $(X_NETLIST) $(addprefix --define ,$(X_DEFINES)) \
+	python3 scripts/reset_x_check.py --netlist $(X_NETLIST) --rtl $(X_RTL) \
 	  --simulate '$(SIMULATE_TEMPLATE)' --out $(CHECKS_DIR)/xprop --self-test
 
 # Sign-off
@@ -412,7 +446,7 @@ signoff: $(RELEASE_DIR)/final.def views
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	echo "signoff: release $(RELEASE), own checks and sign-off command finished with status $$status"; exit $$status
 
-signoff-run: $(RELEASE_DIR)/final.def
+signoff-run: $(RELEASE_DIR)/final.def $(RELEASE_NETLIST) sources
 	signoff run $(RELEASE_CONFIG) -j $(THREADS) 2>&1 | tee $(BUILD)/signoff_$(RELEASE).log; \
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$(RELEASE).log
 
@@ -421,7 +455,7 @@ scan-check-final: $(RELEASE_DIR)/final.def
 
 x-check-final: $(RELEASE_DIR)/final.def
 	$(MAKE) --no-print-directory x-check X_NETLIST=$(RELEASE_DIR)/cringle_sm_final.v \
-	  X_DEFINES="$(if $(filter 1.0,$(RELEASE)),$(RELEASE_1_0_DEFINES))"
+	  X_RTL=$(RELEASE_RTL)
 
 # RC correlation and fit
 # Sign-off extracts with OpenRCX in OpenROAD, which reads the kit's rules as the

@@ -11,8 +11,6 @@ ROW_MODULUS = 2048
 MATCH, LEFT_OCCLUDED, RIGHT_SKIPPED = 0, 1, 2
 ADVANCE_BIT = 62
 
-RELEASE = "1.1"
-
 
 # Edge points
 
@@ -68,15 +66,15 @@ class Beat:
     last: int = 0
 
 
-# Configuration ring value, defaults at release 1.1's reset values
+# Configuration ring value
 
 @dataclass(frozen=True)
 class Config:
     disparity_min: int = 0
-    disparity_max: int = 96
-    orientation_tolerance: int = 3
+    disparity_max: int = 64
+    orientation_tolerance: int = 4
     gradient_tolerance: int = 2047
-    occlusion_penalty: int = 20
+    occlusion_penalty: int = 24
 
     def to_ring(self):
         return (self.disparity_min & 0x1FF
@@ -92,17 +90,6 @@ class Config:
                    orientation_tolerance=(value >> 18) & 0x1F,
                    gradient_tolerance=(value >> 23) & 0x7FF,
                    occlusion_penalty=(value >> 34) & 0x3F)
-
-
-# Reset values by release
-RESET_CONFIGS = {
-    "1.0": Config(disparity_max=64, orientation_tolerance=4, occlusion_penalty=24),
-    "1.1": Config(),
-}
-
-
-def reset_config(release=RELEASE):
-    return RESET_CONFIGS[release]
 
 
 # Pair filter and cost
@@ -341,9 +328,8 @@ class RowRecord:
 
 
 class CringleSm:
-    def __init__(self, band=BAND, release=RELEASE):
+    def __init__(self, band=BAND):
         self.band = band
-        self.release = release
         self.reset()
 
     def reset(self):
@@ -351,7 +337,7 @@ class CringleSm:
         self.left_rows, self.right_rows = deque(), deque()
         self.sequence = 0
         self.row = ROW_MODULUS - 1
-        self.pending = self.active = reset_config(self.release)
+        self.pending = self.active = Config()
         self.left_overflow = self.right_overflow = False
         self.frame_misaligned = False
         self.pointer_memory = [0] * 512

@@ -1,16 +1,15 @@
 """Cringle-SM reference model tests"""
 
-import itertools
 import random
 
 import pytest
 
 import cringle_sm_model as model
 import make_cases
-from cringle_sm_model import (BAND, INF, RESET_CONFIGS, Beat, Config, CringleSm, Match, Point,
-                              backtrace, cost10, match_row, pack_match, pack_point, pair_valid,
-                              reset_config, row_beats, score, sweep, unpack_match, unpack_point)
-from make_cases import case_config, edge
+from cringle_sm_model import (BAND, INF, Beat, Config, CringleSm, Match, Point, backtrace,
+                              cost10, match_row, pack_match, pack_point, pair_valid,
+                              row_beats, score, sweep, unpack_match, unpack_point)
+from make_cases import edge
 
 CASES = make_cases.build_cases(BAND)
 CASE_NUMBERS = {case.name: number for number, case in enumerate(CASES)}
@@ -119,15 +118,12 @@ def test_match_packing():
 
 
 def test_config_ring():
-    assert Config().to_ring() == 0x53_FF8C_C000
-    assert reset_config() == Config() == RESET_CONFIGS["1.1"]
-    assert reset_config("1.0").to_ring() == 0x63_FF90_8000
+    assert Config().to_ring() == 0x63_FF90_8000
     config = Config(disparity_min=511, disparity_max=0, orientation_tolerance=31,
                     gradient_tolerance=0, occlusion_penalty=63)
     assert config.to_ring() == 0xFC_007C_01FF
     assert Config.from_ring(config.to_ring()) == config
-    for release in RESET_CONFIGS:
-        assert Config.from_ring(reset_config(release).to_ring()) == reset_config(release)
+    assert Config.from_ring(Config().to_ring()) == Config()
 
 
 # Pair filter and cost
@@ -206,7 +202,7 @@ def test_recurrence_with_advance():
 
 
 def test_slot_below_band():
-    config = case_config(disparity_max=128)
+    config = Config(disparity_max=128)
     pairs, result = match_row([edge(5), edge(100)], [edge(90)], config)
     assert [values[:2] for values in result.values] == [(0, 24), (24, 48), (48, 24)]
     assert model.pointer_code(result.pointers[0], 0) == model.LEFT_OCCLUDED
@@ -470,32 +466,18 @@ def test_row_assembly():
     assert rows[0].points[-1] == points[255]
 
 
-@pytest.mark.parametrize("release, reset_window", [("1.0", 64), ("1.1", 96)])
-def test_configuration_waits_for_frame(release, reset_window):
+def test_configuration_waits_for_frame():
     left = [edge(100)]
     right = [edge(40)]
-    block = CringleSm(release=release)
+    block = CringleSm()
     block.configure(Config(disparity_max=30))
     stream = make_cases.Case("config")
     stream.row(left, right)
     stream.row(left, right, user=1)
     stream.row(left, right)
     block.run(stream.left, stream.right)
-    assert [record.config.disparity_max for record in block.records] == [reset_window, 30, 30]
+    assert [record.config.disparity_max for record in block.records] == [64, 30, 30]
     assert [len(record.pairs) for record in block.records] == [1, 0, 0]
-
-
-def test_reset_values_by_release():
-    assert reset_config("1.0") == Config(disparity_max=64, orientation_tolerance=4,
-                                         occlusion_penalty=24)
-    assert reset_config("1.1") == Config(disparity_max=96, orientation_tolerance=3,
-                                         occlusion_penalty=20)
-    for release in RESET_CONFIGS:
-        block = CringleSm(release=release)
-        assert block.pending == block.active == reset_config(release)
-        block.configure(Config(disparity_max=7))
-        block.reset()
-        assert block.pending == block.active == reset_config(release)
 
 
 # Case files
@@ -514,7 +496,7 @@ def test_case_files(tmp_path):
         assert (tmp_path / name).read_text() == (committed / name).read_text(), name
 
     count = read_words(tmp_path / "count.hex")
-    assert count == [len(CASES)] and 16 <= len(CASES) <= 25
+    assert count == [len(CASES)] and 16 <= len(CASES) <= 24
     assert read_words(tmp_path / "band.hex") == [BAND]
     for name in names:
         lines = (tmp_path / name).read_text().splitlines()
@@ -544,77 +526,6 @@ def test_case_replay(number):
     replayed = [0x04 << 56 | beat.user << 49 | beat.last << 48 | beat.data
                 for beat in block.output] + [0xFF << 56]
     assert replayed == expected
-
-
-def reset_frame_words(release, kind):
-    stem = "reset_" + release.replace(".", "_")
-    return read_words(make_cases.CASES_DIR / f"{stem}.{kind}.hex")
-
-
-def replay_from_reset(stimulus, release):
-    block = CringleSm(BAND, release)
-    for word in stimulus[1:-1]:
-        beat = Beat(word & 0xFFFF_FFFF, (word >> 33) & 1, (word >> 32) & 1)
-        if word >> 56 == 0x01:
-            block.push_left(beat)
-        else:
-            assert word >> 56 == 0x02
-            block.push_right(beat)
-    return [0x04 << 56 | beat.user << 49 | beat.last << 48 | beat.data
-            for beat in block.output] + [0xFF << 56]
-
-
-@pytest.mark.parametrize("release", list(RESET_CONFIGS))
-def test_reset_frame_replay(release):
-    """Replay the reset frame through a fresh model that is never configured."""
-    stimulus = reset_frame_words(release, "in")
-    expected = reset_frame_words(release, "out")
-    assert stimulus[0] == 0x03 << 56 | reset_config(release).to_ring()
-    assert [word >> 56 for word in stimulus[1:-1]].count(0x03) == 0
-    assert replay_from_reset(stimulus, release) == expected
-
-    # the other release's reset values give other matches
-    other = "1.0" if release == "1.1" else "1.1"
-    assert stimulus[1:] == reset_frame_words(other, "in")[1:]
-    assert replay_from_reset(stimulus, other) != expected
-
-
-def test_reset_frame_uses_the_new_window():
-    frames = {release: make_cases.simulate_from_reset(make_cases.reset_frame(release), release)
-              for release in RESET_CONFIGS}
-    old, new = frames["1.0"], frames["1.1"]
-
-    # every row, the one before the first start of frame too, differs between releases
-    assert [record.row for record in new.records] == [0, 0, 1, 2, 3, 4, 0]
-    for one, other in zip(old.records, new.records):
-        assert one.config == reset_config("1.0") and other.config == reset_config("1.1")
-        assert one.pairs != other.pairs
-
-    def matched(block, rows=None):
-        records = block.records if rows is None else [block.records[n] for n in rows]
-        return [(record.left[i], record.right[j]) for record in records for i, j in record.pairs]
-
-    # disparities beyond 64 and up to exactly 96 pixels, never beyond
-    disparities = [left.column - right.column for left, right in matched(new)]
-    assert max(disparities) == 8 * 96 and sum(d > 8 * 64 for d in disparities) >= 200
-    assert len({d for d in disparities if 8 * 64 < d <= 8 * 96}) >= 15
-    assert max(left.column - right.column for left, right in matched(old)) == 8 * 64
-    sweep_row = new.records[1]
-    assert len(sweep_row.pairs) == 16 and len(old.records[1].pairs) == 2
-
-    # orientation differences of 4 pass in release 1.0 only, 3 in both, also across the wrap
-    for block, passing in ((old, 4), (new, 3)):
-        odiffs = [model.orientation_difference(*pair) for pair in matched(block, (0, 2))]
-        assert max(odiffs) == passing and odiffs.count(3) >= 6
-        wrapped = [model.orientation_difference(left, right) for left, right in matched(block, (2,))
-                   if abs(left.orientation - right.orientation) > 32]
-        assert wrapped.count(passing) >= 2 and wrapped.count(3) >= 2
-
-    # scores of 40 to 47 lose to two occlusions of 20, not to two of 24
-    scores = {name: sorted(score(*pair) for pair in matched(block, (3,)))
-              for name, block in (("old", old), ("new", new))}
-    assert scores["new"] == [38, 39, 39]
-    assert {40, 41, 44, 47} <= set(scores["old"]) and max(scores["old"]) <= 48
 
 
 # Deliberately wrong models must fail a directed case
@@ -675,56 +586,3 @@ def test_corrupted_slot_below_after_advance_fails(monkeypatch):
         print(f"{name}: {moved} of {len(block.records)} rows move their match")
         assert moved >= len(block.records) // 3
         assert [int(word, 16) for word in words] != expected_output(name)
-
-
-def test_skip_margins():
-    block = simulated("skip_margins")
-    penalty = block.records[0].config.occlusion_penalty
-    assert len(block.records) == 3 * (BAND - 1)
-    for number, record in enumerate(block.records):
-        slot, margin = 1 + number // 3, (1, 0, 1)[number % 3]
-        last = len(record.left) - 1
-        top = len(record.right) - 1
-        assert record.sweep.advances[last] == 0 and top == record.sweep.starts[last] + slot
-
-        # in the top slot the match costs margin more than the skip, and less than the occlusion
-        previous, current = record.sweep.values[last], record.sweep.values[last + 1]
-        match = previous[slot] + score(record.left[last], record.right[top])
-        assert match - (current[slot] + penalty) == margin
-        assert match < previous[slot + 1] + penalty
-        assert record.pairs == [(last, top - margin)]
-    assert {sum(record.sweep.advances) for record in block.records} == {0, 1, 2}
-
-
-def slot_fault(monkeypatch, slot, match_beats_skip):
-    """Compare the match with the skip another way in one slot.
-
-    The sweep calls choose() once for each slot of a left point, in slot order.
-    """
-    calls = itertools.count()
-    choose = model.choose
-
-    def chosen(match, occluded, skipped):
-        if next(calls) % BAND != slot:
-            return choose(match, occluded, skipped)
-        if match <= occluded and match_beats_skip(match, skipped):
-            return match, model.MATCH
-        if occluded <= skipped:
-            return occluded, model.LEFT_OCCLUDED
-        return skipped, model.RIGHT_SKIPPED
-
-    monkeypatch.setattr(model, "choose", chosen)
-
-
-@pytest.mark.parametrize("slot", range(1, BAND))
-def test_skip_comparison_faults_fail(monkeypatch, slot):
-    expected = expected_output("skip_margins")
-    faults = {"skip wins ties": lambda match, skipped: match < skipped,
-              "match wins by one": lambda match, skipped: match <= skipped + 1}
-    if slot == 3:
-        faults["bit 7 of the skip set"] = lambda match, skipped: match <= skipped | 128
-    for name, fault in faults.items():
-        with monkeypatch.context() as patch:
-            slot_fault(patch, slot, fault)
-            words, _ = simulated_words("skip_margins")
-        assert [int(word, 16) for word in words] != expected, name

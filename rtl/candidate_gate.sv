@@ -54,13 +54,7 @@ module candidate_gate #(
 );
 
   localparam READ_LATENCY = 4;
-  // Reset configuration, as the register ring's; release 1.0's values stay
-  // selectable so that its layout is built again from this source
-`ifdef CRINGLE_SM_RELEASE_1_0
   localparam [39:0] CONFIGURATION_RESET = {6'd24, 11'd2047, 5'd4, 9'd64, 9'd0};
-`else
-  localparam [39:0] CONFIGURATION_RESET = {6'd20, 11'd2047, 5'd3, 9'd96, 9'd0};
-`endif
 
   logic take;
   logic configuration_clock;

@@ -18,15 +18,7 @@ module register_ring (
   input  logic        frame_misaligned
 );
 
-  // Reset configuration: occlusion_penalty, gradient_tolerance, orientation_tolerance,
-  // disparity_max, disparity_min. Release 1.1 takes the power-up defaults of the
-  // product's camera pair and optics; release 1.0's values stay selectable so that
-  // its layout, the start of the release 1.1 change, is built again from this source.
-`ifdef CRINGLE_SM_RELEASE_1_0
   localparam logic [39:0] RESET_CONFIGURATION = {6'd24, 11'd2047, 5'd4, 9'd64, 9'd0};
-`else
-  localparam logic [39:0] RESET_CONFIGURATION = {6'd20, 11'd2047, 5'd3, 9'd96, 9'd0};
-`endif
 
   // Ring domain
   logic [44:0] shift_register;

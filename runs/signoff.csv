@@ -1,31 +1,31 @@
 name,figure,value
 cringle_sm,bench_row_interval_cycles,284
 cringle_sm,bench_row_latency_cycles,581
-cringle_sm,cell_area_um2,498479
+cringle_sm,cell_area_um2,465657
 cringle_sm,core_area_um2,4.56329e+06
 cringle_sm,die_area_um2,4.65671e+06
 cringle_sm,excepted_endpoints,208
 cringle_sm,exceptions,15
-cringle_sm,hold_slack_ns,0.071366
+cringle_sm,hold_slack_ns,0.071899
 cringle_sm,max_delays_ns,153.333
 cringle_sm,period_ns,13.333
-cringle_sm,power_mw,82.8608
-cringle_sm,setup_slack_ns,1.76706
-cringle_sm,synth_cells,35530
+cringle_sm,power_mw,82.842
+cringle_sm,setup_slack_ns,1.77473
+cringle_sm,synth_cells,36514
 cringle_sm,timed_endpoints,30615
-cringle_sm,wire_length_um,2.05208e+06
-cringle_sm_1_0,bench_row_interval_cycles,284
-cringle_sm_1_0,bench_row_latency_cycles,581
-cringle_sm_1_0,cell_area_um2,465657
-cringle_sm_1_0,core_area_um2,4.56329e+06
-cringle_sm_1_0,die_area_um2,4.65671e+06
-cringle_sm_1_0,excepted_endpoints,208
-cringle_sm_1_0,exceptions,15
-cringle_sm_1_0,hold_slack_ns,0.071899
-cringle_sm_1_0,max_delays_ns,153.333
-cringle_sm_1_0,period_ns,13.333
-cringle_sm_1_0,power_mw,82.842
-cringle_sm_1_0,setup_slack_ns,1.77473
-cringle_sm_1_0,synth_cells,36514
-cringle_sm_1_0,timed_endpoints,30615
-cringle_sm_1_0,wire_length_um,2.03089e+06
+cringle_sm,wire_length_um,2.03089e+06
+cringle_sm_1_1,bench_row_interval_cycles,284
+cringle_sm_1_1,bench_row_latency_cycles,581
+cringle_sm_1_1,cell_area_um2,498479
+cringle_sm_1_1,core_area_um2,4.56329e+06
+cringle_sm_1_1,die_area_um2,4.65671e+06
+cringle_sm_1_1,excepted_endpoints,208
+cringle_sm_1_1,exceptions,15
+cringle_sm_1_1,hold_slack_ns,0.071366
+cringle_sm_1_1,max_delays_ns,153.333
+cringle_sm_1_1,period_ns,13.333
+cringle_sm_1_1,power_mw,82.8608
+cringle_sm_1_1,setup_slack_ns,1.76706
+cringle_sm_1_1,synth_cells,35530
+cringle_sm_1_1,timed_endpoints,30615
+cringle_sm_1_1,wire_length_um,2.05208e+06

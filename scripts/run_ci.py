@@ -16,9 +16,13 @@ STEPS = [
     ("floorplan and scan targets", "make ci-floorplan"),
     ("scan shift through every chain", "make scan-check"),
     ("no unknown control output after reset", "make x-check"),
-    ("release 1.0 rebuilt to its digests, and the release 1.1 change on it", "make start-check eco-final"),
-    ("spare cells within reach of every logic cell", "make spare-coverage"),
-    ("scan shift and reset X on the release 1.1 netlist", "make scan-check-final x-check-final"),
+    ("release sources patched, and their model tests",
+     "make sources && python3 -m pytest -q build/src_1_1/model"),
+    ("release 1.1 design and bench",
+     "signoff run signoff/cringle_sm_1_1.toml --only design,bench --out build/signoff_ci_1_1 -j 8"),
+    ("release 1.0 and 1.1 rebuilt to their digests", "make start-check start-check-1.1"),
+    ("spare cells within reach of every logic cell in release 1.1", "make spare-coverage"),
+    ("scan shift and reset X on the release 1.1 netlist", "make scan-check-final x-check-final RELEASE=1.1"),
 ]
 
 

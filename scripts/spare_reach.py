@@ -539,7 +539,7 @@ def main():
     parser.add_argument("--rc", default="tech/rc_fitted.csv", help="fitted wire values")
     parser.add_argument("--sdc", default="constraints/cringle_sm_func.sdc", help="functional constraints")
     parser.add_argument("--figures", default="runs/signoff.csv", help="recorded sign-off figures")
-    parser.add_argument("--design", default="cringle_sm_1_0",
+    parser.add_argument("--design", default="cringle_sm",
                         help="configuration whose figures describe the layout that takes the spares")
     parser.add_argument("--cells", nargs="+", help="spares to sweep, without the kit prefix, a pair joined by +")
     parser.add_argument("--driver", default=DRIVER, help="driver of the feeding net")

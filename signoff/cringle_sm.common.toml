@@ -1,4 +1,4 @@
-# Cringle-SM sign-off settings shared by every release
+# Cringle-SM sign-off settings shared by the engineering changes
 
 [[mode]]
 name = "func"
@@ -92,21 +92,3 @@ sources.VGND = [
   ["met5", 11.12, 106.08], ["met5", 2710.70, 106.08], ["met5", 11.12, 78.88], ["met5", 2710.70, 78.88],
   ["met5", 11.12, 51.68], ["met5", 2710.70, 51.68], ["met5", 11.12, 24.48], ["met5", 2710.70, 24.48],
 ]
-
-# Crossings between core_clk and ring_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.request", "u_ring.acknowledge", "u_ring.core_ready", "u_ring.status"]
-reason = "handshake request and acknowledge, the core's reset state and the sticky status flags: levels held for many periods of the receiving clock, each through a two-flop bit_synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.held", "u_ring.held_clear_status"]
-reason = "held and held_clear_status stay unchanged while the request or its synchronized acknowledge is high (held_clear_status falls with the request), and the core loads them only in the first cycle of the synchronized request; held by the register ring's assertions in every testbench run"
-
-# Asynchronous resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through a two-stage reset_synchronizer in its own clock domain"

@@ -1,43 +1,121 @@
-# Cringle-SM sign-off configuration, release 1.1
-# Release 1.1 is an engineering change on the routed layout of release 1.0
-# (signoff/cringle_sm_1_0.toml), so the final layout is compared with that start.
+# Cringle-SM sign-off configuration for the flat block
 
-include = ["signoff/cringle_sm.limits.toml", "signoff/cringle_sm.common.toml"]
+include = "signoff/cringle_sm.limits.toml"
 design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth_eco/cringle_sm.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+synth = "build/synth/cringle_sm.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
-# The release 1.0 layout that the change starts from
-[frozen]
-start = "build/flow/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-# Cells that the change added or removed, named as the check prints them:
-# - spare_*: the spare cells; their flip-flops count as clock-tree sinks although
-#   their clock is held low
-# - u_gate.active_configuration and u_ring.pending, bits 14, 18, 19, 20, 36 and 37:
-#   registers whose reset value changed, replaced by the scan cell of the other kind
-#   (set for reset, or back) under the name of the new netlist
-# - _47552_, _47554_, _47556_, _47587_, _47589_: release 1.0's next-state gates of
-#   u_ring.held bits 18, 19, 20, 36 and 37, left without loads by the patch
-except = [
-  "spare_*",
-  "u_gate.active_configuration[14]$_DFF_PP0_", "u_gate.active_configuration[14]$_DFF_PP1_",
-  "u_gate.active_configuration[18]$_DFF_PP0_", "u_gate.active_configuration[18]$_DFF_PP1_",
-  "u_gate.active_configuration[19]$_DFF_PP0_", "u_gate.active_configuration[19]$_DFF_PP1_",
-  "u_gate.active_configuration[20]$_DFF_PP1_", "u_gate.active_configuration[20]$_DFF_PP0_",
-  "u_gate.active_configuration[36]$_DFF_PP0_", "u_gate.active_configuration[36]$_DFF_PP1_",
-  "u_gate.active_configuration[37]$_DFF_PP1_", "u_gate.active_configuration[37]$_DFF_PP0_",
-  "u_ring.pending[14]$_DFF_PP0_", "u_ring.pending[14]$_DFF_PP1_",
-  "u_ring.pending[18]$_DFF_PP0_", "u_ring.pending[18]$_DFF_PP1_",
-  "u_ring.pending[19]$_DFF_PP0_", "u_ring.pending[19]$_DFF_PP1_",
-  "u_ring.pending[20]$_DFF_PP1_", "u_ring.pending[20]$_DFF_PP0_",
-  "u_ring.pending[36]$_DFF_PP0_", "u_ring.pending[36]$_DFF_PP1_",
-  "u_ring.pending[37]$_DFF_PP1_", "u_ring.pending[37]$_DFF_PP0_",
-  "_47552_", "_47554_", "_47556_", "_47587_", "_47589_",
+[[mode]]
+name = "func"
+sdc = ["constraints/cringle_sm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cringle_sm_shift.sdc"]
+
+# Run-time copies: antenna gate area on the inputs, and a 0.15 ns slew limit on every
+# input in place of the view's 0.04 ns, which no cell can drive
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["tb/sram_model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[power]
+mode = "func"
+# Supply enters at both ends of every met5 strap, where the chip's grid abuts the
+# block's east and west edges (written by scripts/power_sources.py from the final DEF).
+sources.VPWR = [
+  ["met5", 11.12, 1697.28], ["met5", 2710.70, 1697.28], ["met5", 11.12, 1670.08], ["met5", 2710.70, 1670.08],
+  ["met5", 11.12, 1642.88], ["met5", 2710.70, 1642.88], ["met5", 11.12, 1615.68], ["met5", 2710.70, 1615.68],
+  ["met5", 11.12, 1588.48], ["met5", 2710.70, 1588.48], ["met5", 11.12, 1561.28], ["met5", 2710.70, 1561.28],
+  ["met5", 11.12, 1534.08], ["met5", 2710.70, 1534.08], ["met5", 11.12, 1506.88], ["met5", 2710.70, 1506.88],
+  ["met5", 11.12, 1479.68], ["met5", 2710.70, 1479.68], ["met5", 11.12, 1452.48], ["met5", 2710.70, 1452.48],
+  ["met5", 11.12, 1425.28], ["met5", 2710.70, 1425.28], ["met5", 11.12, 1398.08], ["met5", 2710.70, 1398.08],
+  ["met5", 11.12, 1370.88], ["met5", 2710.70, 1370.88], ["met5", 11.12, 1343.68], ["met5", 2710.70, 1343.68],
+  ["met5", 11.12, 1316.48], ["met5", 2710.70, 1316.48], ["met5", 11.12, 1289.28], ["met5", 2710.70, 1289.28],
+  ["met5", 11.12, 1262.08], ["met5", 2710.70, 1262.08], ["met5", 11.12, 1234.88], ["met5", 2710.70, 1234.88],
+  ["met5", 11.12, 1207.68], ["met5", 2710.70, 1207.68], ["met5", 11.12, 1180.48], ["met5", 2710.70, 1180.48],
+  ["met5", 11.12, 1153.28], ["met5", 2710.70, 1153.28], ["met5", 11.12, 1126.08], ["met5", 2710.70, 1126.08],
+  ["met5", 11.12, 1098.88], ["met5", 2710.70, 1098.88], ["met5", 11.12, 1071.68], ["met5", 2710.70, 1071.68],
+  ["met5", 11.12, 1044.48], ["met5", 2710.70, 1044.48], ["met5", 11.12, 1017.28], ["met5", 2710.70, 1017.28],
+  ["met5", 11.12, 990.08], ["met5", 2710.70, 990.08], ["met5", 11.12, 962.88], ["met5", 2710.70, 962.88],
+  ["met5", 11.12, 935.68], ["met5", 2710.70, 935.68], ["met5", 11.12, 908.48], ["met5", 2710.70, 908.48],
+  ["met5", 11.12, 881.28], ["met5", 2710.70, 881.28], ["met5", 11.12, 854.08], ["met5", 2710.70, 854.08],
+  ["met5", 11.12, 826.88], ["met5", 2710.70, 826.88], ["met5", 11.12, 799.68], ["met5", 2710.70, 799.68],
+  ["met5", 11.12, 772.48], ["met5", 2710.70, 772.48], ["met5", 11.12, 745.28], ["met5", 2710.70, 745.28],
+  ["met5", 11.12, 718.08], ["met5", 2710.70, 718.08], ["met5", 11.12, 690.88], ["met5", 2710.70, 690.88],
+  ["met5", 11.12, 663.68], ["met5", 2710.70, 663.68], ["met5", 11.12, 636.48], ["met5", 2710.70, 636.48],
+  ["met5", 11.12, 609.28], ["met5", 2710.70, 609.28], ["met5", 11.12, 582.08], ["met5", 2710.70, 582.08],
+  ["met5", 11.12, 554.88], ["met5", 2710.70, 554.88], ["met5", 11.12, 527.68], ["met5", 2710.70, 527.68],
+  ["met5", 11.12, 500.48], ["met5", 2710.70, 500.48], ["met5", 11.12, 473.28], ["met5", 2710.70, 473.28],
+  ["met5", 11.12, 446.08], ["met5", 2710.70, 446.08], ["met5", 11.12, 418.88], ["met5", 2710.70, 418.88],
+  ["met5", 11.12, 391.68], ["met5", 2710.70, 391.68], ["met5", 11.12, 364.48], ["met5", 2710.70, 364.48],
+  ["met5", 11.12, 337.28], ["met5", 2710.70, 337.28], ["met5", 11.12, 310.08], ["met5", 2710.70, 310.08],
+  ["met5", 11.12, 282.88], ["met5", 2710.70, 282.88], ["met5", 11.12, 255.68], ["met5", 2710.70, 255.68],
+  ["met5", 11.12, 228.48], ["met5", 2710.70, 228.48], ["met5", 11.12, 201.28], ["met5", 2710.70, 201.28],
+  ["met5", 11.12, 174.08], ["met5", 2710.70, 174.08], ["met5", 11.12, 146.88], ["met5", 2710.70, 146.88],
+  ["met5", 11.12, 119.68], ["met5", 2710.70, 119.68], ["met5", 11.12, 92.48], ["met5", 2710.70, 92.48],
+  ["met5", 11.12, 65.28], ["met5", 2710.70, 65.28], ["met5", 11.12, 38.08], ["met5", 2710.70, 38.08],
 ]
-reason = "release 1.1 changes three reset values by an engineering change on the release 1.0 layout, and lays down spare cells for the next change; every other cell, pin and clock-tree sink stays as it was"
+sources.VGND = [
+  ["met5", 11.12, 1683.68], ["met5", 2710.70, 1683.68], ["met5", 11.12, 1656.48], ["met5", 2710.70, 1656.48],
+  ["met5", 11.12, 1629.28], ["met5", 2710.70, 1629.28], ["met5", 11.12, 1602.08], ["met5", 2710.70, 1602.08],
+  ["met5", 11.12, 1574.88], ["met5", 2710.70, 1574.88], ["met5", 11.12, 1547.68], ["met5", 2710.70, 1547.68],
+  ["met5", 11.12, 1520.48], ["met5", 2710.70, 1520.48], ["met5", 11.12, 1493.28], ["met5", 2710.70, 1493.28],
+  ["met5", 11.12, 1466.08], ["met5", 2710.70, 1466.08], ["met5", 11.12, 1438.88], ["met5", 2710.70, 1438.88],
+  ["met5", 11.12, 1411.68], ["met5", 2710.70, 1411.68], ["met5", 11.12, 1384.48], ["met5", 2710.70, 1384.48],
+  ["met5", 11.12, 1357.28], ["met5", 2710.70, 1357.28], ["met5", 11.12, 1330.08], ["met5", 2710.70, 1330.08],
+  ["met5", 11.12, 1302.88], ["met5", 2710.70, 1302.88], ["met5", 11.12, 1275.68], ["met5", 2710.70, 1275.68],
+  ["met5", 11.12, 1248.48], ["met5", 2710.70, 1248.48], ["met5", 11.12, 1221.28], ["met5", 2710.70, 1221.28],
+  ["met5", 11.12, 1194.08], ["met5", 2710.70, 1194.08], ["met5", 11.12, 1166.88], ["met5", 2710.70, 1166.88],
+  ["met5", 11.12, 1139.68], ["met5", 2710.70, 1139.68], ["met5", 11.12, 1112.48], ["met5", 2710.70, 1112.48],
+  ["met5", 11.12, 1085.28], ["met5", 2710.70, 1085.28], ["met5", 11.12, 1058.08], ["met5", 2710.70, 1058.08],
+  ["met5", 11.12, 1030.88], ["met5", 2710.70, 1030.88], ["met5", 11.12, 1003.68], ["met5", 2710.70, 1003.68],
+  ["met5", 11.12, 976.48], ["met5", 2710.70, 976.48], ["met5", 11.12, 949.28], ["met5", 2710.70, 949.28],
+  ["met5", 11.12, 922.08], ["met5", 2710.70, 922.08], ["met5", 11.12, 894.88], ["met5", 2710.70, 894.88],
+  ["met5", 11.12, 867.68], ["met5", 2710.70, 867.68], ["met5", 11.12, 840.48], ["met5", 2710.70, 840.48],
+  ["met5", 11.12, 813.28], ["met5", 2710.70, 813.28], ["met5", 11.12, 786.08], ["met5", 2710.70, 786.08],
+  ["met5", 11.12, 758.88], ["met5", 2710.70, 758.88], ["met5", 11.12, 731.68], ["met5", 2710.70, 731.68],
+  ["met5", 11.12, 704.48], ["met5", 2710.70, 704.48], ["met5", 11.12, 677.28], ["met5", 2710.70, 677.28],
+  ["met5", 11.12, 650.08], ["met5", 2710.70, 650.08], ["met5", 11.12, 622.88], ["met5", 2710.70, 622.88],
+  ["met5", 11.12, 595.68], ["met5", 2710.70, 595.68], ["met5", 11.12, 568.48], ["met5", 2710.70, 568.48],
+  ["met5", 11.12, 541.28], ["met5", 2710.70, 541.28], ["met5", 11.12, 514.08], ["met5", 2710.70, 514.08],
+  ["met5", 11.12, 486.88], ["met5", 2710.70, 486.88], ["met5", 11.12, 459.68], ["met5", 2710.70, 459.68],
+  ["met5", 11.12, 432.48], ["met5", 2710.70, 432.48], ["met5", 11.12, 405.28], ["met5", 2710.70, 405.28],
+  ["met5", 11.12, 378.08], ["met5", 2710.70, 378.08], ["met5", 11.12, 350.88], ["met5", 2710.70, 350.88],
+  ["met5", 11.12, 323.68], ["met5", 2710.70, 323.68], ["met5", 11.12, 296.48], ["met5", 2710.70, 296.48],
+  ["met5", 11.12, 269.28], ["met5", 2710.70, 269.28], ["met5", 11.12, 242.08], ["met5", 2710.70, 242.08],
+  ["met5", 11.12, 214.88], ["met5", 2710.70, 214.88], ["met5", 11.12, 187.68], ["met5", 2710.70, 187.68],
+  ["met5", 11.12, 160.48], ["met5", 2710.70, 160.48], ["met5", 11.12, 133.28], ["met5", 2710.70, 133.28],
+  ["met5", 11.12, 106.08], ["met5", 2710.70, 106.08], ["met5", 11.12, 78.88], ["met5", 2710.70, 78.88],
+  ["met5", 11.12, 51.68], ["met5", 2710.70, 51.68], ["met5", 11.12, 24.48], ["met5", 2710.70, 24.48],
+]
 
+# Crossings between core_clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge", "u_ring.core_ready", "u_ring.status"]
+reason = "handshake request and acknowledge, the core's reset state and the sticky status flags: levels held for many periods of the receiving clock, each through a two-flop bit_synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held", "u_ring.held_clear_status"]
+reason = "held and held_clear_status stay unchanged while the request or its synchronized acknowledge is high (held_clear_status falls with the request), and the core loads them only in the first cycle of the synchronized request; held by the register ring's assertions in every testbench run"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-stage reset_synchronizer in its own clock domain"

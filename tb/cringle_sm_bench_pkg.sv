@@ -18,10 +18,6 @@ package cringle_sm_bench_pkg;
     logic [8:0]  disparity_min;
   } match_config_t;
 
-  // Reset values and reset frame of the release
-`ifdef CRINGLE_SM_RELEASE_1_0
-  localparam string RELEASE = "1.0";
-  localparam string RESET_FRAME = "reset_1_0";
   localparam match_config_t RESET_CONFIG = '{
     penalty: 6'd24,
     gradient_tolerance: 11'd2047,
@@ -29,17 +25,6 @@ package cringle_sm_bench_pkg;
     disparity_max: 9'd64,
     disparity_min: 9'd0
   };
-`else
-  localparam string RELEASE = "1.1";
-  localparam string RESET_FRAME = "reset_1_1";
-  localparam match_config_t RESET_CONFIG = '{
-    penalty: 6'd20,
-    gradient_tolerance: 11'd2047,
-    orientation_tolerance: 5'd3,
-    disparity_max: 9'd96,
-    disparity_min: 9'd0
-  };
-`endif
 
   // {tuser, tlast, tdata}
   typedef logic [49:0] match_beat_t;

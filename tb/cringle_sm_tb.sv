@@ -161,7 +161,7 @@ module cringle_sm_tb;
 
   // Case replay
   bit case_mode = 0;
-  string case_label = "";
+  int case_number = 0;
   match_beat_t case_expected[$];
   int case_beat = 0;
   logic [63:0] case_words[CASE_WORDS];
@@ -503,9 +503,9 @@ module cringle_sm_tb;
     // file comparison of the case replay
     if (case_mode) begin
       if (case_beat >= case_expected.size())
-        fail($sformatf("%s: extra beat %0d: %s", case_label, case_beat, beat_text(beat)));
+        fail($sformatf("case %0d: extra beat %0d: %s", case_number, case_beat, beat_text(beat)));
       else if (beat !== case_expected[case_beat])
-        fail($sformatf("%s beat %0d: expected %s, received %s", case_label, case_beat,
+        fail($sformatf("case %0d beat %0d: expected %s, received %s", case_number, case_beat,
                        beat_text(case_expected[case_beat]), beat_text(beat)));
       case_beat++;
     end
@@ -915,63 +915,6 @@ module cringle_sm_tb;
     end
   endtask
 
-  // Compare every field of the ring readback with a word the specification gives.
-  // The bench's own view of the flags and the held value must give it too.
-  task automatic check_ring_word(string label, logic [RING_BITS-1:0] wanted);
-    string names[10] = '{"disparity_min", "disparity_max", "orientation_tolerance", "gradient_tolerance",
-                         "occlusion_penalty", "clear_status", "left_overflow", "right_overflow",
-                         "frame_misaligned", "update_dropped"};
-    int lows[10] = '{0, 9, 18, 23, 34, 40, 41, 42, 43, 44};
-    int widths[10] = '{9, 9, 5, 11, 6, 1, 1, 1, 1, 1};
-    logic [RING_BITS-1:0] word;
-    logic [RING_BITS-1:0] tracked;
-    wait_quiet();
-    tracked = {model_update_dropped, model_misaligned, model_right_overflow, model_left_overflow, 1'b0, held_config};
-    if (tracked !== wanted)
-      fail($sformatf("bench: ring state (%s) is %s, not %s", label, status_text(tracked), status_text(wanted)));
-    repeat (6) @(negedge ring_clk);
-    ring_read(word);
-    foreach (names[f]) begin
-      logic [RING_BITS-1:0] mask = (45'd1 << widths[f]) - 45'd1;
-      logic [RING_BITS-1:0] got = (word >> lows[f]) & mask;
-      logic [RING_BITS-1:0] expected_field = (wanted >> lows[f]) & mask;
-      if (got !== expected_field)
-        fail($sformatf("ring readback (%s): %s is %0d, not %0d", label, names[f], got, expected_field));
-    end
-    if (word === wanted)
-      note($sformatf("ring readback (%s): all 45 bits as expected, %s", label, status_text(word)));
-  endtask
-
-  // Move all 40 configuration bits and the four flags away from their reset values
-  task automatic set_every_bit(match_config_t value);
-    logic [31:0] left[$];
-    logic [31:0] right[$];
-    int index;
-    wait_quiet();
-    write_configuration(value);
-
-    // both overflows in one row, then a start of frame on the left only
-    row_maker::make_scene(random, 262, 259, 0, 60, 20, left, right);
-    push_pair(left, right, 1, 1);
-    row_maker::make_scene(random, 20, 20, 0, 60, 20, left, right);
-    push_pair(left, right, 1, 0);
-    wait_quiet();
-
-    // an update one ring cycle into the handshake of another is dropped
-    ring_shift_in({5'b00000, value});
-    ring_pulse_update(value, index);
-    ring_shift = 1'b1;
-    ring_sdi = 1'b0;
-    @(negedge ring_clk);
-    ring_shift = 1'b0;
-    ring_update = 1'b1;
-    model_update_dropped = 1;
-    @(negedge ring_clk);
-    ring_update = 1'b0;
-    #(SETTLE_NS);
-    settle_pending(index);
-  endtask
-
   // ---------------------------------------------------------------------------
   // Row helpers
 
@@ -1009,9 +952,9 @@ module cringle_sm_tb;
   endfunction
 
   task automatic make_sensitive_row(int count, match_config_t first, match_config_t second,
-      ref logic [31:0] left[$], ref logic [31:0] right[$], input int disparity_high = 40);
+      ref logic [31:0] left[$], ref logic [31:0] right[$]);
     for (int attempt = 0; attempt < 40; attempt++) begin
-      row_maker::make_scene(random, count, count, 1, disparity_high, 30, left, right);
+      row_maker::make_scene(random, count, count, 1, 40, 30, left, right);
       if (rows_differ(left, right, first, second))
         return;
     end
@@ -1364,12 +1307,12 @@ module cringle_sm_tb;
     int long_serial;
     exact_frames = 1;
     power_up();
-    check_ring_word("reset values after power-up", {5'b00000, RESET_CONFIG});
+    check_status("reset values after power-up");
 
-    // frame with the reset values, disparities across their whole window
+    // frame with the reset values
     note("frame with the reset values");
     for (int row = 0; row < 3; row++) begin
-      make_random_scene(10, 80, 10, 80, int'(RESET_CONFIG.disparity_max) + 4, 20, left, right);
+      make_random_scene(10, 80, 10, 80, 60, 20, left, right);
       push_pair(left, right, row == 0, row == 0);
     end
 
@@ -1475,19 +1418,6 @@ module cringle_sm_tb;
       make_sensitive_row(40, seventh, sixth, left, right);
       push_pair(left, right, row == 0, row == 0);
     end
-
-    // each reset against every ring bit away from its reset value
-    note("every configuration bit and status flag away from its reset value, then each reset");
-    set_every_bit(~RESET_CONFIG);
-    check_ring_word("every bit away from its reset value", {4'b1111, 1'b0, ~RESET_CONFIG});
-    ring_reset_pulse();
-    check_ring_word("after a ring reset alone", {1'b0, 3'b111, 1'b0, RESET_CONFIG});
-    set_every_bit(~RESET_CONFIG);
-    core_reset_pulse();
-    check_ring_word("after a core reset alone", {1'b1, 3'b000, 1'b0, ~RESET_CONFIG});
-    set_every_bit(~RESET_CONFIG);
-    both_resets_pulse();
-    check_ring_word("after both resets", {5'b00000, RESET_CONFIG});
   endtask
 
   // The last row pushed starts a frame and must not start before the update
@@ -1508,7 +1438,7 @@ module cringle_sm_tb;
     // rows before the first frame start use the reset values
     note("rows before the first frame start");
     for (int row = 0; row < 2; row++) begin
-      make_random_scene(10, 60, 10, 60, int'(RESET_CONFIG.disparity_max) + 4, 20, left, right);
+      make_random_scene(10, 60, 10, 60, 60, 20, left, right);
       push_pair(left, right, 0, 0);
     end
 
@@ -1635,7 +1565,7 @@ module cringle_sm_tb;
     core_reset_pulse();
     note("first transfer offered in the first cycle after the core reset");
     for (int row = 0; row < 2; row++) begin
-      make_sensitive_row(40, RESET_CONFIG, held_first, left, right, int'(RESET_CONFIG.disparity_max) + 4);
+      make_sensitive_row(40, RESET_CONFIG, held_first, left, right);
       push_pair(left, right, 0, 0);
     end
     #(SETTLE_NS);
@@ -1693,7 +1623,7 @@ module cringle_sm_tb;
     wait_partial_row();
     both_resets_pulse();
     for (int row = 0; row < 3; row++) begin
-      make_sensitive_row(40, RESET_CONFIG, held_second, left, right, int'(RESET_CONFIG.disparity_max) + 4);
+      make_sensitive_row(40, RESET_CONFIG, held_second, left, right);
       push_pair(left, right, row == 1, row == 1);
     end
     #(SETTLE_NS);
@@ -1716,7 +1646,7 @@ module cringle_sm_tb;
     core_reset_pulse();
     #(SETTLE_NS);
     for (int row = 0; row < 3; row++) begin
-      make_sensitive_row(40, held_first, RESET_CONFIG, left, right, int'(RESET_CONFIG.disparity_max) + 4);
+      make_sensitive_row(40, held_first, RESET_CONFIG, left, right);
       push_pair(left, right, row == 0, row == 0);
     end
     check_status("after a core reset during a handshake");
@@ -1941,23 +1871,22 @@ module cringle_sm_tb;
     end
     exact_frames = 1;
     power_up();
-    run_reset_frame(directory);
     for (int number = 0; number < count; number++)
       run_case(directory, number);
   endtask
 
-  // Stimulus and expected beats of one case
-  task automatic read_case(string input_name, string output_name, output bit ok,
-      output match_config_t configuration, ref stream_beat_t left_beats[$],
-      ref stream_beat_t right_beats[$], ref match_beat_t file_beats[$]);
+  task automatic run_case(string directory, int number);
+    string input_name = $sformatf("%s/case_%02d.in.hex", directory, number);
+    string output_name = $sformatf("%s/case_%02d.out.hex", directory, number);
+    match_config_t configuration;
+    stream_beat_t left_beats[$];
+    stream_beat_t right_beats[$];
     stream_beat_t beat;
+    match_beat_t model_beats[$];
+    match_beat_t file_beats[$];
+    int words = 0;
     bit configured = 0;
     bit ended = 0;
-    ok = 0;
-    configuration = '0;
-    left_beats = {};
-    right_beats = {};
-    file_beats = {};
 
     if (!file_exists(input_name) || !file_exists(output_name)) begin
       fail($sformatf("cannot open %s or %s", input_name, output_name));
@@ -2015,16 +1944,25 @@ module cringle_sm_tb;
       fail($sformatf("%s: no end record", output_name));
       return;
     end
-    ok = 1;
-  endtask
 
-  // Queue a case and compare every match beat with the file
-  task automatic replay_case(string label, stream_beat_t left_beats[$], stream_beat_t right_beats[$],
-      match_beat_t file_beats[$]);
+    // the bench's own prediction against the file
+    predict_case(configuration, left_beats, right_beats, model_beats);
+    compare_case(number, model_beats, file_beats);
+
+    // replay from reset
+    note($sformatf("case %0d: %0d left and %0d right beats, %0d match beats, %s", number,
+                   left_beats.size(), right_beats.size(), file_beats.size(), config_text(configuration)));
+    both_resets_pulse();
+    #(SETTLE_NS);
+    write_configuration(configuration);
     case_mode = 1;
-    case_label = label;
+    case_number = number;
     case_expected = file_beats;
     case_beat = 0;
+    left_valid_percent = (number % 2 == 1) ? 65 : 100;
+    right_valid_percent = (number % 3 == 1) ? 55 : 100;
+    ready_mode = (number % 3 == 2) ? READY_RANDOM : READY_ALWAYS;
+    ready_percent = 60;
     foreach (left_beats[i])
       left_queue.push_back(left_beats[i]);
     foreach (right_beats[i])
@@ -2032,79 +1970,11 @@ module cringle_sm_tb;
     wait_quiet();
     wait_cycles(300);
     if (case_beat != case_expected.size())
-      fail($sformatf("%s: %0d of %0d beats received", label, case_beat, case_expected.size()));
+      fail($sformatf("case %0d: %0d of %0d beats received", number, case_beat, case_expected.size()));
     case_mode = 0;
     ready_mode = READY_ALWAYS;
     left_valid_percent = 100;
     right_valid_percent = 100;
-  endtask
-
-  task automatic run_case(string directory, int number);
-    string input_name = $sformatf("%s/case_%02d.in.hex", directory, number);
-    string output_name = $sformatf("%s/case_%02d.out.hex", directory, number);
-    string label = $sformatf("case %0d", number);
-    match_config_t configuration;
-    stream_beat_t left_beats[$];
-    stream_beat_t right_beats[$];
-    match_beat_t model_beats[$];
-    match_beat_t file_beats[$];
-    bit ok;
-
-    read_case(input_name, output_name, ok, configuration, left_beats, right_beats, file_beats);
-    if (!ok)
-      return;
-
-    // the bench's own prediction against the file
-    predict_case(configuration, left_beats, right_beats, model_beats);
-    compare_case(label, model_beats, file_beats);
-
-    // replay from reset
-    note($sformatf("%s: %0d left and %0d right beats, %0d match beats, %s", label,
-                   left_beats.size(), right_beats.size(), file_beats.size(), config_text(configuration)));
-    both_resets_pulse();
-    #(SETTLE_NS);
-    write_configuration(configuration);
-    left_valid_percent = (number % 2 == 1) ? 65 : 100;
-    right_valid_percent = (number % 3 == 1) ? 55 : 100;
-    ready_mode = (number % 3 == 2) ? READY_RANDOM : READY_ALWAYS;
-    ready_percent = 60;
-    replay_case(label, left_beats, right_beats, file_beats);
-  endtask
-
-  // A frame on the reset values straight after power-up, with the ring never written.
-  // Its first row comes before the first start of frame, so it runs on the active
-  // configuration's reset value and the rest on the pending one's. The file's
-  // configuration record only names the reset values that the model used.
-  task automatic run_reset_frame(string directory);
-    string input_name = {directory, "/", RESET_FRAME, ".in.hex"};
-    string output_name = {directory, "/", RESET_FRAME, ".out.hex"};
-    string label = $sformatf("reset frame of release %s", RELEASE);
-    match_config_t configuration;
-    stream_beat_t left_beats[$];
-    stream_beat_t right_beats[$];
-    match_beat_t model_beats[$];
-    match_beat_t file_beats[$];
-    bit ok;
-
-    read_case(input_name, output_name, ok, configuration, left_beats, right_beats, file_beats);
-    if (!ok)
-      return;
-    if (configuration !== RESET_CONFIG) begin
-      fail($sformatf("%s: the file was made on %s, the bench's reset values are %s", label,
-                     config_text(configuration), config_text(RESET_CONFIG)));
-      return;
-    end
-
-    // the bench's own prediction against the file
-    predict_case(RESET_CONFIG, left_beats, right_beats, model_beats);
-    compare_case(label, model_beats, file_beats);
-
-    note($sformatf("%s: %0d left and %0d right beats, %0d match beats, %s, ring not written", label,
-                   left_beats.size(), right_beats.size(), file_beats.size(), config_text(RESET_CONFIG)));
-    ready_mode = READY_RANDOM;
-    ready_percent = 70;
-    replay_case(label, left_beats, right_beats, file_beats);
-    check_ring_word("after the reset frame", {5'b00000, RESET_CONFIG});
   endtask
 
   // Rows, pairs, frames and configuration as the block sees them, without timing
@@ -2135,16 +2005,16 @@ module cringle_sm_tb;
     end
   endtask
 
-  function automatic void compare_case(string label, match_beat_t model_beats[$], match_beat_t file_beats[$]);
+  function automatic void compare_case(int number, match_beat_t model_beats[$], match_beat_t file_beats[$]);
     int shown = 0;
     if (model_beats.size() != file_beats.size())
-      fail($sformatf("%s: bench model gives %0d beats, the file %0d", label, model_beats.size(),
+      fail($sformatf("case %0d: bench model gives %0d beats, the file %0d", number, model_beats.size(),
                      file_beats.size()));
     foreach (file_beats[i]) begin
       if (i >= model_beats.size())
         break;
       if (model_beats[i] !== file_beats[i]) begin
-        fail($sformatf("%s beat %0d: file %s, bench model %s", label, i, beat_text(file_beats[i]),
+        fail($sformatf("case %0d beat %0d: file %s, bench model %s", number, i, beat_text(file_beats[i]),
                        beat_text(model_beats[i])));
         shown++;
         if (shown == 3)
@@ -2152,7 +2022,7 @@ module cringle_sm_tb;
       end
     end
     if (shown == 0 && model_beats.size() == file_beats.size())
-      note($sformatf("%s: bench model agrees with the file on %0d beats", label, file_beats.size()));
+      note($sformatf("case %0d: bench model agrees with the file on %0d beats", number, file_beats.size()));
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/route_common.tcl
-source flow/eco/eco_common.tcl
+source flow/eco_1_1/eco_common.tcl
 
 set ::clock_tree_built 1
 read_eco_database $flow_dir/patch.odb
