@@ -56,7 +56,9 @@ tech: $(TECH_DIR)/setup.tcl
 # Release 1.0 is synthesized from rtl/. Each later release is an engineering change
 # whose RTL is a patched copy (see Release sources below), synthesized the same way.
 SYNTH_1_1_DIR := $(BUILD)/synth_1_1
+SYNTH_1_2_DIR := $(BUILD)/synth_1_2
 NETLIST_1_1 := $(SYNTH_1_1_DIR)/cringle_sm.v
+NETLIST_1_2 := $(SYNTH_1_2_DIR)/cringle_sm.v
 
 # $(call synthesis,folder,RTL files,inputs)
 define synthesis
@@ -79,7 +81,9 @@ endef
 SOURCE_FOLDERS := rtl tb model tests
 SOURCE_FILES := $(sort $(shell git ls-files $(SOURCE_FOLDERS) 2>/dev/null || find $(SOURCE_FOLDERS) -type f))
 SRC_1_1 := $(BUILD)/src_1_1
+SRC_1_2 := $(BUILD)/src_1_2
 RTL_1_1 := $(patsubst rtl/%,$(SRC_1_1)/rtl/%,$(RTL))
+RTL_1_2 := $(patsubst rtl/%,$(SRC_1_2)/rtl/%,$(RTL))
 
 # $(call release_source,folder,patches)
 define release_source
@@ -96,19 +100,23 @@ $(1)/copied: $(1)/source.stamp
 endef
 
 $(eval $(call release_source,$(SRC_1_1),eco/release_1_1.patch))
+$(eval $(call release_source,$(SRC_1_2),eco/release_1_1.patch eco/release_1_2.patch))
 
 .PHONY: sources
-sources: $(SRC_1_1)/copied
+sources: $(SRC_1_1)/copied $(SRC_1_2)/copied
 
 $(RTL_1_1): $(SRC_1_1)/copied
+$(RTL_1_2): $(SRC_1_2)/copied
 
 $(eval $(call synthesis,$(SYNTH_DIR),$(RTL),))
 $(eval $(call synthesis,$(SYNTH_1_1_DIR),$(RTL_1_1),$(SRC_1_1)/copied))
+$(eval $(call synthesis,$(SYNTH_1_2_DIR),$(RTL_1_2),$(SRC_1_2)/copied))
 
 synth: $(NETLIST)
 
-.PHONY: synth-1.1
+.PHONY: synth-1.1 synth-1.2
 synth-1.1: $(NETLIST_1_1)
+synth-1.2: $(NETLIST_1_2)
 
 # Layout stages
 # Each stage script runs from the repository's root and saves $(FLOW_DIR)/STAGE.odb.
@@ -248,7 +256,7 @@ endef
 
 $(eval $(call eco_final,$(ECO_1_1_DIR),$(NETLIST_1_1)))
 
-.PHONY: eco-1.1
+.PHONY: eco-1.1 eco-1.2
 eco-1.1: $(ECO_1_1_DIR)/final.def
 
 # Starts of the changes
@@ -290,10 +298,52 @@ spare-picture: $(ECO_1_1_DIR)/final.def
 	  || { tail -n 20 $(ECO_1_1_DIR)/reports/spare_picture.log; exit 1; }
 	@grep '^layout_image:' $(ECO_1_1_DIR)/reports/spare_picture.log
 
+# Release 1.2 engineering change
+# The change starts from release 1.1's final layout and uses its spare cells alone:
+# spare flip-flops become the third synchronizer stages, only the nets whose pins
+# changed are routed again, and no cell is added, moved or removed.
+ECO_1_2_DIR := $(BUILD)/eco_1_2
+ECO_1_2_SCRIPTS := flow/eco_1_2
+ECO_1_2_PLAN := $(ECO_1_2_DIR)/assignment.csv
+
+$(ECO_1_2_PLAN): scripts/spare_assign.py $(ECO_1_1_DIR)/final.def $(SPARE_REACH) runs/release_1_1.sha256 $(TECH_DIR)/setup.tcl
+	@mkdir -p $(ECO_1_2_DIR)/reports
+	sha256sum -c runs/release_1_1.sha256
+	python3 scripts/spare_assign.py --self-test --def $(ECO_1_1_DIR)/final.def --reach $(SPARE_REACH) \
+	  --tech $(TECH_DIR) --csv $@ --report $(ECO_1_2_DIR)/reports/assignment.rpt
+
+$(eval $(call eco_stage,$(ECO_1_2_DIR),$(ECO_1_2_SCRIPTS),connect,$(ECO_1_1_DIR)/final.def $(ECO_1_2_PLAN) $(FLOW_DIR)/reports/scan_chains.rpt,$(ECO_1_1_DIR)/final.odb,ECO_PLAN=$(ECO_1_2_PLAN) SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.rpt))
+$(eval $(call eco_stage,$(ECO_1_2_DIR),$(ECO_1_2_SCRIPTS),route,$(ECO_1_2_DIR)/connect.odb,$(ECO_1_1_DIR)/final.odb,ECO_PLAN=$(ECO_1_2_PLAN)))
+$(eval $(call eco_final,$(ECO_1_2_DIR),$(NETLIST_1_2)))
+
+eco-1.2: $(ECO_1_2_DIR)/final.def $(NETLIST_1_2)
+
+.PHONY: spare-assignment clock-sink-shift spare-reach-left masks
+spare-assignment: $(ECO_1_2_PLAN)
+	@cat $(ECO_1_2_DIR)/reports/assignment.rpt
+
+# Every sink of the clock leaf nets that gained a pin: arrival shift at both corners
+# and hold slack at the fast corner, from release 1.1's and the change's extraction
+clock-sink-shift: $(ECO_1_2_DIR)/route.odb
+	python3 scripts/clock_sink_shift.py --self-test --plan $(ECO_1_2_PLAN) \
+	  --before $(ECO_1_2_DIR)/reports/connect_leaf_sinks_before.csv \
+	  --after $(ECO_1_2_DIR)/reports/route_leaf_sinks_after.csv --report $(ECO_1_2_DIR)/reports/clock_sink_shift.rpt
+
+# Logic cells that lost a spare kind within reach once the change took its spares
+spare-reach-left: $(ECO_1_2_DIR)/final.def $(SPARE_REACH)
+	python3 scripts/spare_coverage.py --self-test --def $(ECO_1_2_DIR)/final.def --reach $(SPARE_REACH) \
+	  --used $(ECO_1_2_PLAN) --report $(ECO_1_2_DIR)/reports/spare_reach_left.rpt
+
+# Layers whose shapes differ from release 1.1's GDS: the masks that the change needs
+masks: $(ECO_1_2_DIR)/final.def $(ECO_1_1_DIR)/final.def
+	klayout -zz -r scripts/compare_gds_layers.py -rd old=$(ECO_1_1_DIR)/final.gds -rd new=$(ECO_1_2_DIR)/final.gds \
+	  -rd report=$(ECO_1_2_DIR)/reports/masks.rpt | grep -E '^compare_gds_layers: (self-test|[0-9]+ layers|PASS|FAIL)'
+	@grep -q '^compare_gds_layers: .*layers differ' $(ECO_1_2_DIR)/reports/masks.rpt
+
 # Release
-# The release whose views are built and signed off: 1.1 by default, or 1.0
-# (make signoff RELEASE=1.0)
-RELEASE ?= 1.1
+# The release whose views are built and signed off: 1.2 by default, or an earlier one
+# (make signoff RELEASE=1.1, RELEASE=1.0)
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 RELEASE_DIR := $(FLOW_DIR)
 RELEASE_CONFIG := signoff/cringle_sm.toml
@@ -305,8 +355,14 @@ RELEASE_CONFIG := signoff/cringle_sm_1_1.toml
 RELEASE_RTL := $(SRC_1_1)/rtl
 RELEASE_NETLIST := $(NETLIST_1_1)
 PREVIOUS_RELEASE := 1.0
+else ifeq ($(RELEASE),1.2)
+RELEASE_DIR := $(ECO_1_2_DIR)
+RELEASE_CONFIG := signoff/cringle_sm_1_2.toml
+RELEASE_RTL := $(SRC_1_2)/rtl
+RELEASE_NETLIST := $(NETLIST_1_2)
+PREVIOUS_RELEASE := 1.1
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 VIEWS_DIR := $(BUILD)/views_$(subst .,_,$(RELEASE))
 
@@ -413,12 +469,13 @@ FORCE:
 # Both rerun with bad inputs made on the fly (--self-test), which must fail.
 CHECKS_DIR := $(BUILD)/own_checks
 SCAN_NETLIST ?= $(STITCHED_NETLIST)
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
 SIMULATE_TEMPLATE = $(call SIMULATE,{files},{top})
 
 .PHONY: scan-check x-check
 
 scan-check: $(PLACED_DEF)
-	python3 scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --report $(FLOW_DIR)/reports/scan_chains.rpt \
+	python3 scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
 	  --simulate '$(SIMULATE_TEMPLATE)' --out $(CHECKS_DIR)/scan --self-test
 
 # The netlist is simulated against the RTL of its own release.
@@ -437,6 +494,9 @@ OWN_CHECKS := scan-check-final x-check-final
 ifeq ($(RELEASE),1.1)
 OWN_CHECKS += start-check spare-coverage
 endif
+ifeq ($(RELEASE),1.2)
+OWN_CHECKS += start-check start-check-1.1 clock-sink-shift spare-reach-left masks
+endif
 
 .PHONY: signoff signoff-run scan-check-final x-check-final $(OWN_CHECKS)
 
@@ -451,7 +511,8 @@ signoff-run: $(RELEASE_DIR)/final.def $(RELEASE_NETLIST) sources
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$(RELEASE).log
 
 scan-check-final: $(RELEASE_DIR)/final.def
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(RELEASE_DIR)/cringle_sm_final.v
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(RELEASE_DIR)/cringle_sm_final.v \
+	  $(if $(filter 1.2,$(RELEASE)),SCAN_REPORT=$(ECO_1_2_DIR)/reports/scan_chains.rpt)
 
 x-check-final: $(RELEASE_DIR)/final.def
 	$(MAKE) --no-print-directory x-check X_NETLIST=$(RELEASE_DIR)/cringle_sm_final.v \

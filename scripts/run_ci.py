@@ -17,12 +17,16 @@ STEPS = [
     ("scan shift through every chain", "make scan-check"),
     ("no unknown control output after reset", "make x-check"),
     ("release sources patched, and their model tests",
-     "make sources && python3 -m pytest -q build/src_1_1/model"),
+     "make sources && python3 -m pytest -q build/src_1_1/model && python3 -m pytest -q build/src_1_2/model"),
     ("release 1.1 design and bench",
      "signoff run signoff/cringle_sm_1_1.toml --only design,bench --out build/signoff_ci_1_1 -j 8"),
-    ("release 1.0 and 1.1 rebuilt to their digests", "make start-check start-check-1.1"),
+    ("release 1.2 design, bench, coverage, mutants",
+     "signoff run signoff/cringle_sm_1_2.toml --only design,bench,coverage,mutants --out build/signoff_ci_1_2 -j 8"),
+    ("release 1.0 and 1.1 rebuilt to their digests, and the release 1.2 change on 1.1",
+     "make start-check start-check-1.1 eco-1.2"),
     ("spare cells within reach of every logic cell in release 1.1", "make spare-coverage"),
-    ("scan shift and reset X on the release 1.1 netlist", "make scan-check-final x-check-final RELEASE=1.1"),
+    ("scan shift and reset X on the release 1.1 and 1.2 netlists",
+     "make scan-check-final x-check-final RELEASE=1.1 && make scan-check-final x-check-final RELEASE=1.2"),
 ]
 
 

@@ -134,6 +134,24 @@ def read_reach(path):
     return reach
 
 
+def read_used(path):
+    """Spare cells that a change's assignment took."""
+    lines = Path(path).read_text().split("\n")
+    header = lines[0].split(",")
+    roles = [index for index, field in enumerate(header)
+             if field in ("flop", "input_inverter", "output_inverter", "repeater", "reset_repeater")]
+    if "flop" not in header:
+        fail(f"{path} has no flop column")
+    used = set()
+    for line in lines[1:]:
+        if line:
+            fields = line.split(",")
+            used.update(fields[index] for index in roles if fields[index])
+    if not used:
+        fail(f"{path} names no spare cell")
+    return used
+
+
 def coverage(cells, prefix, reach, bin_um, labels, at_ports):
     spares = defaultdict(lambda: defaultdict(list))
     kinds = set()
@@ -191,6 +209,8 @@ def main():
     parser.add_argument("--reach", required=True, help="CSV of each spare cell's reach in um (scripts/spare_reach.py --csv)")
     parser.add_argument("--report", required=True)
     parser.add_argument("--self-test", action="store_true", help="first check that a layout without spares fails")
+    parser.add_argument("--used", help="spare assignment CSV of a change: its spares are taken out, and the cells "
+                        "that lose a kind within reach are reported as a figure")
     options = parser.parse_args()
 
     report(f"reading {options.def_file}")
@@ -210,7 +230,37 @@ def main():
             fail("self-test: a layout without spares in its western half still passed")
         report("self-test: PASS, a layout without spares in its western half fails")
 
+    if options.used:
+        used = read_used(options.used)
+        names = {name for name, *_ in cells}
+        unknown = sorted(used - names)
+        if unknown:
+            fail(f"{options.used} names cells that the layout lacks: {', '.join(unknown)}")
+        _, before = coverage(cells, options.prefix, reach, bin_um, labels, at_ports)
+        cells = [cell for cell in cells if cell[0] not in used]
+        report(f"{len(used)} spare cells used by the change are taken out: {', '.join(sorted(used))}")
+
     kinds, units = coverage(cells, options.prefix, reach, bin_um, labels, at_ports)
+    if options.used:
+        lost = 0
+        lines = [f"Logic cells that lost a spare kind within reach, after the change took {len(used)} spares", "",
+                 f"{'unit':46s} {'cells':>7s} {'before':>8s} {'after':>8s} {'lost':>6s}"]
+        for unit in sorted(units):
+            if unit == PORT_REGISTERS:
+                continue
+            entry = units[unit]
+            was = before[unit]["within"]
+            lines.append(f"{unit:46s} {entry['cells']:7d} {was:8d} {entry['within']:8d} {was - entry['within']:6d}")
+            lost += was - entry["within"]
+        total = sum(units[unit]["cells"] for unit in units if unit != PORT_REGISTERS)
+        lines.append(f"{'all':46s} {total:7d} {sum(before[u]['within'] for u in before if u != PORT_REGISTERS):8d} "
+                     f"{sum(units[u]['within'] for u in units if u != PORT_REGISTERS):8d} {lost:6d}")
+        Path(options.report).write_text("\n".join(lines) + "\n")
+        for line in lines:
+            print(f"spare_coverage: {line}")
+        print(f"FIGURE spare_reach_lost_cells {lost}")
+        report(f"{lost} of {total} logic cells lost a spare kind within reach (a figure, not a bar)")
+        return
     lines = [f"Distance from each logic cell to the nearest spare of every kind ({len(kinds)} kinds), "
              "as a share of that kind's reach", "",
              "reach um: " + ", ".join(f"{kind} {value:.0f}" for kind, value in sorted(reach.items())), "",
