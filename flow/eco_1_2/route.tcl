@@ -32,7 +32,7 @@ foreach net [$block getNets] {
   }
   incr kept
 }
-set_net_routing -layers $min_signal_layer-met3 $touched
+route_nets_on_layers $touched $min_signal_layer met3
 puts "route: [llength $touched] nets to route below met4, $kept nets keep their wires"
 
 # Take the wires off the changed nets and route them again
@@ -51,7 +51,7 @@ puts "route: $destroyed of [llength $touched] changed nets had wires"
 
 # Antennas are cured by bridges in metal, never by a diode, which is a base-layer cell
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -bridge_antennas -output_drc $reports/route_drc.rpt -verbose 1
+  {*}[metal_only_route_options] -output_drc $reports/route_drc.rpt -verbose 1
 foreach net $fixed {
   $net setWireType ROUTED
 }
