@@ -72,8 +72,8 @@ R16    A row starting with an unmatched left point:    serious   Slot -1 holds t
        window 0 to 128; cell 0 could not match at ``d            and a state of the backtrace; ``d(i)`` moves
        = 0`` and the row lost 100-90.                            to bit 62 of the pointer word, so B <= 31.
 R17    A new penalty applied to the end of the         serious   The penalty travels with each step through the  ``config`` (penalty change
-       previous frame's last row: upper cells still    e         array, so very cell uses its own row's          after a ong row)
-       process about 20 left points of the old row               penalty.                        l
+       previous frame's last row: upper cells still              array, so every cell uses its own row's         after a long row)
+       process about 20 left points of the old row               penalty.
        when the gate starts the new one.
 R18    Updates during a core reset: the handshake      serious   While the core is in reset the ring raises no   ``resets`` (updates during
        lasts as long as the reset, a second update is            request and takes every update; it sends the    core reset)
@@ -82,4 +82,33 @@ R18    Updates during a core reset: the handshake      serious   While the core 
 R19    The held configuration has no reset, so the     minor     After ``ring_rst_n`` the ring loads the reset   ``config`` (readback after
        first readback after power-up returns random              values into the held register and sends them    power-up)
        bits and an update sends them to the core.                as an ordinary update.
+=====  ==============================================  ========  ==============================================  ==============================
+
+Release 1.2 change
+------------------
+
+The plan of release 1.2 (three-flop synchronizers as a metal-only change on
+release 1.1's layout) was reviewed in the same way before the change was made.
+
+=====  ==============================================  ========  ==============================================  ==============================
+id     failing case                                    severity  fix                                             covered by
+=====  ==============================================  ========  ==============================================  ==============================
+C1     Seven of the eight new stages sit in the        serious   Spares assigned by script on release 1.1's      ``make spare-assignment`` and
+       ring's logic, and within the flip-flops' 137              layout before any change: sdfrtp_1 within       the sign-off run (R11)
+       um reach lie at most five clusters with one               reach, else a cluster's sdfstp_1 between two
+       sdfrtp_1 each; a ring cell between two emptied            inverters, else a farther flop behind a buf_2;
+       clusters has its nearest free one at 165 um.              the reach left is reported as a figure.
+C2     Five ring_clk stages on one or two leaf nets    minor     Every sink of each loaded leaf net is timed at  ``make clock-sink-shift``,
+       add about 100 fF, so the other sinks of those             ff with its arrival shift reported; at most     slack check (R11)
+       leaves are clocked later and lose hold margin             two new clock pins a leaf; hold fixed only
+       at ff; the plan fixed hold only on new paths.             with assigned spares.
+C3     The acknowledge gains one ring_clk edge on its  minor     The handshake takes two ring_clk and two        ``config`` (second update at
+       rise and one on its fall, so an update at the             core_clk periods longer; the specification and  each ring edge 1 to 10)
+       seventh edge after the request rises, taken               interface give the seven-edge window.
+       under the plan's one-edge figure, is dropped.
+C4     ``core_rst_n`` falls 10 ns before ring edge R1  minor     The specification and interface state the       ``resets`` (core reset at each
+       for 400 ns; an update at R2 is taken, the                 three-edge window and its outcome in place of   ring edge from 6 before to 9
+       synchronized core-ready is still 1 at R3 so               "raises no request while the core is in         after an update)
+       the request rises, and an update at R4 is                 reset".
+       dropped.
 =====  ==============================================  ========  ==============================================  ==============================

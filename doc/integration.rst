@@ -6,6 +6,75 @@ stereo front-end so that the two abut along the block's south edge. This page
 lists what you need to place it in the chip, connect it and bring it up. The
 behaviour at the ports is in the Cringle-SM interface description.
 
+Release 1.2
+-----------
+
+Release 1.2 gives every synchronizer of a clock-domain crossing and of a
+reset release three flip-flops, as the chip's reliability rules require.
+Nothing else in the function changes. What you see at the ports moves by one
+edge of the receiving clock:
+
+=============================================  ===============================  ===============================
+item                                           release 1.1                      release 1.2
+=============================================  ===============================  ===============================
+stream ports closed after core_rst_n rises     to the 3rd core_clk edge         to the 4th core_clk edge
+ring controls ignored after ring_rst_n rises   first 3 ring_clk edges           first 4 ring_clk edges
+reset values loaded after ring_rst_n rises     at the 3rd ring_clk edge         at the 4th ring_clk edge
+status flag to a ring capture                  2 ring_clk edges                 3 ring_clk edges
+updates dropped after a request rises          5 ring_clk edges                 7 ring_clk edges
+request can still rise after core_rst_n falls  2 ring_clk edges                 3 ring_clk edges
+minimum core_rst_n low                         400 ns                           500 ns
+minimum ring_rst_n low                         200 ns                           300 ns
+scan chains 0 to 7                             902 903 903 903 902 903 903 903  903 903 904 903 902 903 903 903
+scan chain 8 (ring_clk)                        103                              109
+=============================================  ===============================  ===============================
+
+A request that rises in the first three ring_clk edges after ``core_rst_n``
+falls stays high until the core is out of reset, and an update in that time
+is dropped and sets ``update_dropped`` (interface description, Where requests
+meet). If your bring-up writes the ring right after asserting the core reset,
+wait four ring_clk periods first, or read ``update_dropped`` back. Update
+your test program for the new chain lengths: the new stages follow the old
+last stage of each synchronizer in its chain.
+
+The change was made in the metal layers alone on release 1.1's routed layout,
+so the base layers that you hold stay: no cell was added, moved, resized or
+removed, and fill and decap are as they were. Eight of release 1.1's spare
+flip-flops became the new stages (seven sdfrtp_1 and one sdfstp_1 that stores
+the inverted value between two spare inverters), and one spare buf_2 drives a
+reset. Only the 46 nets whose pins changed were routed again, on met1 to met3.
+The masks that differ from release 1.1's are li1, mcon, met1, via, met2, via2
+and met3 (``make masks``); via3, met4, via4 and met5, which hold the grid and
+the straps, are unchanged (the sign-off command's frozen check, R11).
+
+Take the release 1.2 views from ``make views`` (``build/views_1_2``); release
+1.1's come from ``make views RELEASE=1.1`` (``build/views_1_1``) and release
+1.0's from ``RELEASE=1.0`` (``build/views_1_0``). Each is built from its own
+sources and layout (specification, Engineering change). The LEF's pins and the
+Liberty ports are release 1.1's, and the timing moves little (R11):
+
+=========================================  ===========  ===========
+figure (sign-off run)                      release 1.1  release 1.2
+=========================================  ===========  ===========
+setup slack, ss 1.60 V 100 C               +1.767 ns    +1.767 ns
+hold slack, ff 1.95 V -40 C                +0.071 ns    +0.072 ns
+scan shift setup, ss                       +15.63 ns    +15.63 ns
+core_clk latency at the port registers     3.434 ns     3.436 ns
+clock skew                                 0.191 ns     0.190 ns
+=========================================  ===========  ===========
+
+The new clock pins load four ring_clk and two core_clk leaf nets; the latest
+arrival on them moved by 27 ps at ff and 72 ps at ss, and the worst hold slack
+of their sinks at ff is 0.167 ns (``make clock-sink-shift``). ``make compare-views`` builds release 1.1's and
+release 1.2's views and compares them: the LEF's 155 pins are the same, the
+core_clk arcs at the ports moved by at most 27 ps at ss (``core_rst_n``'s
+recovery; 11 ps on the streams), the ring_clk clock-to-output arcs of
+``ring_sdo`` and ``scan_out[8]`` by 106 ps, the ring_clk minimum pulse width
+by 0.21 ns, and the recovery arc of ``ring_rst_n`` by 0.61 ns at ss, because
+the ring reset's third stage takes its reset through a spare buffer. Against
+ring_clk's 100 ns period and the ring ports' 45 ns budgets these change
+nothing for the chip.
+
 Release 1.1
 -----------
 
@@ -25,8 +94,8 @@ replaced 12 configuration registers by the scan cell of the other reset kind,
 removed 5 gates and laid down the spare cells below. Some wires of untouched
 nets were routed again around the new ones.
 
-Take the release 1.1 views from ``make views``; they are made and read back
-as for release 1.0. The LEF's pins and the Liberty models' ports are the
+Take the release 1.1 views from ``make views RELEASE=1.1``; they are made
+and read back as for release 1.0. The LEF's pins and the Liberty models' ports are the
 same, and the timing at the ports moves little (R09):
 
 =========================================  ===========  ===========
@@ -90,8 +159,9 @@ as release 1.1 was.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the final
-layout, and then reads each of them back before it ends:
+``make views`` writes the hand-off views of a release into ``build/views_1_2``
+(``build/views_1_1``, ``build/views_1_0`` with ``RELEASE=1.1`` or ``1.0``) from
+its final layout, and then reads each of them back before it ends:
 
 ==========================  =========================================  =========================================
 view                        how it is made                             read back with
@@ -128,7 +198,7 @@ so did release 1.1's in R09.
 The read-back stops ``make views`` on any read error or warning, on a port
 that the LEF, the three models and the netlist do not all have with the same
 direction and width, and on a missing supply pin. Its report and the logs of
-each session are in ``build/views``. It breaks 26 copies of the views on each
+each session are in the views folder. It breaks 26 copies of the views on each
 run and requires every one to fail.
 
 Outline and pins
@@ -175,7 +245,7 @@ clock         corner           least, ns  mean, ns  greatest, ns  skew, ns  port
 ============  ===============  =========  ========  ============  ========  ========================
 
 The figures come from R09, the layout of release 1.1 (release 1.0's in R07
-were within 4 ps of them), as ``make views`` writes them to ``build/views/cringle_sm_CORNER_clocks.rpt``. A front-end that abuts the
+were within 4 ps of them), as ``make views`` writes them to ``cringle_sm_CORNER_clocks.rpt`` in the views folder. A front-end that abuts the
 south edge must deliver its own stream and match registers' clock at the
 port registers' mean of the same corner. The specification (Clock trees)
 gives the tree's structure.

@@ -99,7 +99,7 @@ interval bounds are those of the specification. A bucketer holds TREADY low:
   many, or ended;
 - on the right port, in each cycle that the gate requests a shadow-window
   read, at most ``B`` cycles a row;
-- during a core reset and until the third rising edge of ``core_clk`` after
+- during a core reset and until the fourth rising edge of ``core_clk`` after
   its release.
 
 Register ring
@@ -129,8 +129,8 @@ The read-only bits are ignored by an update, and ``clear_status`` reads as 0.
 
 An update takes effect in steps. ``ring_update`` copies bits 40:0 into the
 held configuration at once. The held value is passed to ``core_clk`` by a
-four-phase handshake of about four ``ring_clk`` periods and is then pending in
-the core. The pending value becomes active when the sweep of the next row pair
+four-phase handshake of about seven ``ring_clk`` periods and is then pending
+in the core. The pending value becomes active when the sweep of the next row pair
 whose left row carries TUSER starts, and stays active for that whole frame.
 A capture reads the held configuration, not the active one.
 
@@ -143,14 +143,25 @@ requests                              outcome
 ``ring_capture``, ``ring_update``     one control acts in a cycle: capture, else update, else
 and ``ring_shift`` in one cycle       shift
 ``ring_update`` during a handshake    dropped, ``update_dropped`` set; the held value and the
-(request or its acknowledge high)     handshake in progress are unchanged
+(request or its acknowledge high)     handshake in progress are unchanged. An update at the first
+                                      seven ``ring_clk`` edges after the request rises is dropped,
+                                      and one at the eighth is taken; each late resolution of a
+                                      synchronizer's first stage adds one edge
 several updates between two frame     each completed handshake overwrites the pending value, so
 boundaries                            the last one before the boundary is active in the next frame
-``ring_update`` while the core is     taken into the held value, latest wins; sent once the core's
-in reset                              reset ends, nothing is dropped
-``ring_capture`` against a status     a flag set in ``core_clk`` reaches the ring after two
+``ring_update`` while the core is     from the fourth ``ring_clk`` edge after ``core_rst_n`` falls:
+in reset                              taken into the held value, latest wins; sent once the core's
+                                      reset ends, nothing is dropped
+a request in the first three          an update taken before that edge may start a handshake, whose
+``ring_clk`` edges after              request stays high until the core is out of reset; every
+``core_rst_n`` falls                  update until about eight ``ring_clk`` periods after the
+                                      release is dropped and sets ``update_dropped``, and the held
+                                      value is sent again after the release
+``ring_capture`` against a status     a flag set in ``core_clk`` reaches the ring after three
 flag being set                        ``ring_clk`` edges; a capture in that time reads the old value,
-                                      and the next capture reads the flag, which is sticky
+                                      and the next capture reads the flag, which is sticky. After a
+                                      ring reset the flags read 0 until the synchronizers pass them,
+                                      at the fifth and sixth ``ring_clk`` edges after the release
 ``clear_status`` against a flag       the set wins, so no event is lost
 being set in the same cycle
 shadow-window load against the        the shadow read has priority on bucket port 0 of the right
@@ -174,8 +185,9 @@ Resets
 through synchronizers. Their minimum lengths and what each one alone does are
 in the specification (Clocks and resets). No port accepts a transfer while the
 logic behind it is in reset: the stream ports' TREADY is low, ``m_match_tvalid``
-is low, and the ring ignores its controls until the fourth rising edge of
-``ring_clk`` after ``ring_rst_n`` rises.
+is low until the fourth rising edge of ``core_clk`` after ``core_rst_n``
+rises, and the ring ignores its controls at the first four rising edges of
+``ring_clk`` after ``ring_rst_n`` rises and acts on them from the fifth.
 
 Scan
 ----

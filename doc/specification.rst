@@ -261,18 +261,32 @@ configuration (bits 39:0), a zero ``clear_status`` and the four status flags;
 moves every bit one place toward bit 0 and takes ``ring_sdi`` into bit 44.
 
 The held configuration reaches ``core_clk`` by a four-phase request and
-acknowledge. The core copies it at once into its pending configuration and
-acknowledges. The pending configuration becomes active when the sweep of a
-row pair whose left row carries TUSER starts, so the last update before a
-frame boundary wins and a whole frame sees one configuration. An update that
-arrives while a handshake is in progress (request or synchronized acknowledge
-high) is dropped and sets ``update_dropped``. While the core is in reset the
-ring raises no request and takes every update, and it sends the held
-configuration again once the core is out of reset, so the core always ends up
-with the ring's configuration. A handshake that was already in progress when
-the core's reset began keeps its request high and completes after the
-release; an update in that time is dropped like any other during a
-handshake.
+acknowledge, each through a three-flop synchronizer. The core copies it at
+once into its pending configuration and acknowledges. The pending
+configuration becomes active when the sweep of a row pair whose left row
+carries TUSER starts, so the last update before a frame boundary wins and a
+whole frame sees one configuration. An update that arrives while a handshake
+is in progress (request or synchronized acknowledge high) is dropped and sets
+``update_dropped``. The handshake crosses the domains four times, so with the
+core's edges close behind the request, updates at the first seven rising
+edges of ``ring_clk`` after the request rises are dropped and one at the
+eighth is taken (five and the sixth with release 1.1's two-flop
+synchronizers). A synchronizer whose first stage resolves late adds one edge
+to the window for each crossing into ``ring_clk``.
+
+The ring learns of a core reset through the core-ready synchronizer, three
+``ring_clk`` edges after ``core_rst_n`` falls. A request can therefore still
+rise at the first three rising edges of ``ring_clk`` after ``core_rst_n``
+falls. That handshake keeps its request high until the core is out of reset and
+completes about eight ``ring_clk`` periods after the release. Every update in
+that time is dropped and sets ``update_dropped``, and the held configuration
+is sent once more after the release, in a handshake that drops updates in
+the same way. From the
+fourth edge until the core is out of reset the ring raises no request and
+takes every update, and it sends the held configuration again once the core
+is out of reset, so the core always ends up with the ring's configuration. A
+handshake that was already in progress when the core's reset began
+completes after the release in the same way.
 
 ``clear_status`` clears ``left_overflow``, ``right_overflow`` and
 ``frame_misaligned`` when the update reaches the core, and ``update_dropped``
@@ -280,8 +294,9 @@ when its handshake completes; a drop during that same handshake stays set. A
 flag that is set in the cycle in which it is cleared stays set. The held
 ``clear_status`` bit returns to 0 once its handshake completes, so a later
 resend of the held configuration clears nothing. The first three flags are sticky in
-``core_clk`` and reach the ring through synchronizers; ``update_dropped`` is
-kept in ``ring_clk``.
+``core_clk`` and reach the ring through three-flop synchronizers, so a flag
+reaches a capture three ``ring_clk`` edges after it is set; ``update_dropped``
+is kept in ``ring_clk``.
 
 Clocks and resets
 -----------------
@@ -290,27 +305,38 @@ Clocks and resets
 held configuration and handshake request, which are on ``ring_clk`` (100 ns),
 asynchronous to it. In scan shift both run at 40 ns.
 
-Each reset is asserted asynchronously and released through a two-stage
+Each reset is asserted asynchronously and released through a three-stage
 ``reset_synchronizer`` in its own domain; ``test_mode`` bypasses both
-synchronizers.
+synchronizers after their last stage. Every synchronizer of a crossing or a
+reset release has three flip-flops (two in releases 1.0 and 1.1).
 
 ``core_rst_n``
-  Must stay low for at least 400 ns, four ``ring_clk`` periods, so that the
-  ring sees the core's reset state and sends its configuration again. It
+  Must stay low for at least 500 ns, five ``ring_clk`` periods (400 ns in
+  release 1.1). The ring must see the core's reset state at one ``ring_clk``
+  edge to send its configuration again, and ``core_ready`` stays low until
+  the fourth ``core_clk`` edge after the release, so the logic itself needs
+  one ``ring_clk`` period less three ``core_clk`` periods, about 60 ns (73 ns
+  with two stages). The specified length keeps release 1.1's margin over
+  that need, with one ring period more for the added stage. It
   clears every row in flight, the output queue, the row and sequence
   counters, the sticky core flags, and the pending and active configuration
   (to the reset values above). ``s_left_tready``, ``s_right_tready`` and
-  ``m_match_tvalid`` are low from the assertion until the third rising edge
+  ``m_match_tvalid`` are low from the assertion until the fourth rising edge
   of ``core_clk`` after the release. The first beat accepted after the reset
   starts a new row on each stream. The ring keeps its state; a handshake in
   progress completes after the release.
 
 ``ring_rst_n``
-  Must stay low for at least 200 ns, two ``ring_clk`` periods. It clears the
+  Must stay low for at least 300 ns, three ``ring_clk`` periods (200 ns in
+  release 1.1). Every ring register resets asynchronously and the held
+  configuration is loaded only at the fourth edge after the release, so the
+  logic needs no length beyond the cells' own reset pulse; the specified
+  length keeps release 1.1's margin, with one ring period more for the added
+  stage. It clears the
   shift register, the handshake request and ``update_dropped``, but not the
   held configuration, which the core may be sampling. The ring ignores its
-  controls at the first three rising edges of ``ring_clk`` after the release.
-  At the third it loads the reset values into the held configuration and
+  controls at the first four rising edges of ``ring_clk`` after the release.
+  At the fourth it loads the reset values into the held configuration and
   sends them to the core as an ordinary update, once the synchronized
   acknowledge is low. A ring reset alone so returns the configuration to its
   reset values from the next frame on; the core keeps running, and its
@@ -993,17 +1019,36 @@ from the fitting one may need a refit.
 Engineering change
 ------------------
 
-Release 1.1 is made on the routed layout of release 1.0, which chip
-integration holds in place, and not by a new layout run. Release 1.0 is still
-built from the same sources: synthesis with ``CRINGLE_SM_RELEASE_1_0``
-defined selects its reset values, and the flow then gives its netlist and
-final DEF byte for byte (``make start-check`` compares them with the digests
-in ``runs/release_1_0.sha256``). The change then runs in four stages, each
-saved as a database under ``build/eco``:
+Releases after 1.0 are made on the routed layout of the release before them,
+which chip integration holds in place, and not by a new layout run. Each
+release is kept buildable:
+
+=======  ==========================================  ==========================================
+release  sources                                     layout
+=======  ==========================================  ==========================================
+1.0      ``rtl/``, ``tb/``, ``model/``, ``tests/``   the flow from synthesis (``make final``)
+1.1      1.0's with ``eco/release_1_1.patch``,       ``flow/eco_1_1`` on 1.0's final database
+         in ``build/src_1_1``                        (``make eco-1.1``)
+1.2      1.1's with ``eco/release_1_2.patch``,       ``flow/eco_1_2`` on 1.1's final database
+         in ``build/src_1_2``                        (``make eco-1.2``)
+=======  ==========================================  ==========================================
+
+make copies release 1.0's sources and applies the patches (``make sources``),
+synthesizes each copy with the flow's own synthesis, and runs each change on
+the final database of the release before it. The starts are checked by
+digest: ``make start-check`` compares release 1.0's netlist, final netlist and
+final DEF with ``runs/release_1_0.sha256``, and ``make start-check-1.1`` release
+1.1's with ``runs/release_1_1.sha256``. Each release has its own sign-off
+configuration under the same limits (``signoff/cringle_sm.toml``,
+``cringle_sm_1_1.toml``, ``cringle_sm_1_2.toml``), and ``make signoff
+RELEASE=1.0``, ``1.1`` or ``1.2`` builds and signs one off.
+
+Release 1.1 changes reset values, so it needs new logic. It runs in four
+stages, each saved as a database under ``build/eco_1_1``:
 
 1. ``scripts/eco_changes.py`` compares release 1.0's final netlist, as the
    layout holds it (scan cells, clock tree, repair buffers and copied clock
-   gates), with the current RTL synthesized by the flow's own synthesis.
+   gates), with release 1.1's RTL synthesized by the flow's own synthesis.
    It simulates both on the same 4,096 random states of every register,
    port and macro output, with ``scan_en`` and ``test_mode`` low, and
    compares each register's next state, clear, preset and clock source
@@ -1012,7 +1057,7 @@ saved as a database under ``build/eco``:
    netlist's cone, cut wherever nets of the layout already carry the same
    function, and a pin whose function the old register already had keeps
    its net.
-2. ``flow/eco/patch.tcl`` copies the cones into release 1.0's final
+2. ``flow/eco_1_1/patch.tcl`` copies the cones into release 1.0's final
    database, connecting each input to the net of that function whose driver
    lies nearest the register. It rewires the changed registers, replaces a
    register whose reset changes from clear to set (or back) by the scan cell
@@ -1020,12 +1065,58 @@ saved as a database under ``build/eco``:
    and removes the gates left without loads. New cells take the place of the
    removed cells or of the filler and decoupling cells nearest their
    register, with every other cell locked through legalization.
-3. ``flow/eco/spares.tcl`` lays the spare cells down (Spare cells).
-4. ``flow/eco/route.tcl`` takes the wires off every net whose pins changed
+3. ``flow/eco_1_1/spares.tcl`` lays the spare cells down (Spare cells).
+4. ``flow/eco_1_1/route.tcl`` takes the wires off every net whose pins changed
    or moved, routes them again over the global routes of the rest, repairs
    antennas and fills the rows that the new cells left. ``flow/final.tcl``
    then writes the final database, DEF, netlist, SPEF and GDS as for release
    1.0.
+
+Release 1.2 changes the metal layers alone (Metal-only change).
+
+Metal-only change
+-----------------
+
+Release 1.2 gives every synchronizer a third stage from release 1.1's spare
+flip-flops. No cell is added, moved, resized or removed, and fill and decap
+stay, so the change needs new masks only for the layers that its wires use.
+It runs in three stages under ``build/eco_1_2``:
+
+1. ``scripts/spare_assign.py`` reads release 1.1's final DEF and assigns a
+   spare to each of the eight stages. It takes an sdfrtp_1 within its reach of
+   the old last stage, chosen for the least total distance over all eight.
+   Where none is free it takes a cluster's sdfstp_1 between the cluster's two
+   inverters: the flip-flop stores the inverted value and resets to 1, which
+   reads as 0 behind the second inverter. Failing that, a farther sdfrtp_1
+   behind a spare buf_2. The new stage's clock comes from the nearest leaf net
+   of the old stage's clock, its reset and scan enable from the nearest nets
+   of the old stage's reset and ``scan_en`` trees, each net with no wire on
+   met4 or above, driven at drive 2 or more and taking at most two new pins.
+   Where no reset net qualifies, a spare buf_2 beside the old stage's own
+   reset net drives the new stage's reset. The report lists each spare, its
+   cluster and its distance to what it serves (``make spare-assignment``).
+2. ``flow/eco_1_2/connect.tcl`` takes the assigned spares' pins off their
+   cluster's tie cell, connects data and scan input to the old last stage's
+   output (through the first inverter for an sdfstp_1), clock, reset and
+   ``scan_enable`` to the assigned nets, and moves every load of the old
+   last stage to the new stage's output. The new stage so follows the old
+   last stage in its scan chain. It records the arrival and hold slack of
+   every sink of the clock leaf nets that gain a pin, on release 1.1's own
+   extraction.
+3. ``flow/eco_1_2/route.tcl`` takes the wires off the nets whose pins changed
+   and routes only those, on met1 to met3. Every other net is held by
+   ``set_dont_touch`` and its wires are marked fixed for the router, so that
+   none is moved to make way. Antennas are cured by metal bridges alone,
+   since a diode is a base-layer cell. The stage then extracts, times both
+   corners and records the clock sinks again; ``make clock-sink-shift``
+   reports each sink's arrival shift and fails on a hold miss at ff.
+
+``make masks`` compares each cell's shapes and the top cell's instances layer
+by layer between release 1.1's and release 1.2's GDS and lists the layers that
+differ, which are the masks that the change needs; it fails if a cell or an
+instance other than a via differs. ``make spare-reach-left`` measures, as in
+Spare cells, the logic cells that lost a spare kind within reach once the
+change took its spares, as a figure.
 
 Spare cells
 -----------
@@ -1108,7 +1199,7 @@ to a reset net, since only the change knows which branch the new register
 belongs to. A trial layout with the spare flip-flops on the nearest ungated
 leaf nets moved core_clk's latest arrival at ss from 3.68 to 5.24 ns and broke
 hold at the ports, whose budgets follow the mean arrival.
-``build/eco/reports/spares_clusters.csv`` gives for each cluster the
+``build/eco_1_1/reports/spares_clusters.csv`` gives for each cluster the
 nearest ungated leaf net and the nearest reset net.
 
 The reach holds for a feeding net that carries only its sink and is driven by
@@ -1126,6 +1217,8 @@ release  change
 1.0      first release
 1.1      reset values of ``disparity_max`` (64 to 96), ``orientation_tolerance`` (4 to 3)
          and ``occlusion_penalty`` (24 to 20); no other change of function
+1.2      three flip-flops in every synchronizer; the ports move by one edge of the
+         receiving clock (Clocks and resets); no other change of function
 =======  ===============================================================================
 
 Release 1.1 changes the power-up defaults because the product's camera pair
@@ -1133,3 +1226,9 @@ and optics need other values, so that the block matches sensibly before the
 ring is first written. Release 1.1 is made as an engineering change on the
 routed layout of release 1.0, and lays down spare cells for the next change
 (Spare cells).
+
+Release 1.2 adds a stage to every synchronizer because the chip's reliability
+rules call for three flip-flops in each synchronizer of an asynchronous
+crossing and of a reset release. It is made in the metal layers alone on
+release 1.1's routed layout, with release 1.1's spare cells (Metal-only
+change).

@@ -50,11 +50,12 @@ Reset values
 ------------
 
 Release 1.1 changes the reset values of three fields (Specification,
-History). The bench takes them from its package, release 1.1's by default
-and release 1.0's when ``CRINGLE_SM_RELEASE_1_0`` is defined, as the RTL
-does. ``design_1_0.json`` defines the macro for the RTL and the bench alike.
-The reference model takes the release as the ``release`` argument of
-``CringleSm``, 1.1 unless told otherwise.
+History). Its bench, model and cases are release 1.0's with
+``eco/release_1_1.patch`` applied, in ``build/src_1_1``: the package takes
+release 1.1's values, the ``cases`` run reads the copy's cases (plusarg
+``+cases``), and ``design_1_1.json`` names the copy's RTL and bench. The
+reference model knows both releases and takes one as the ``release``
+argument of ``CringleSm``.
 
 ==========================  ===========  ===========
 field                       release 1.0  release 1.1
@@ -130,6 +131,41 @@ in either direction, in any one slot, moves a match of the case. So does
 bit 7 of the skip forced to 1 in slot 3 (the odd cell of slot pair 1), and
 the ``cases`` run fails on a copy of the RTL with that fault in both
 releases. The copy is not kept in the project.
+
+Synchronizer depth
+------------------
+
+Release 1.2's bench is release 1.1's with the checks of the three-flop
+synchronizers, in ``eco/release_1_2.patch``, written from the specification
+by another author than the RTL's:
+
+============================================  ==============  ============================================
+check                                         run             expected
+============================================  ==============  ============================================
+each reset alone and both at 500 ns and 300   resets          every port and register as the specification
+ns from a random start, in traffic and in                     gives after that reset
+every ring cycle 0 to 11 of a handshake
+stream ports after the core reset's release   resets          TREADY and TVALID low at core edges 1 to 4,
+                                                              the first beat taken at edge 5
+ring controls after the ring reset's release  resets, config  ignored at ring edge 4, acted on at edge 5,
+(capture then shift, and shift then capture)                  in both orders, ring reset alone and both
+second update at ring edge k after a taken    config          k = 1 taken, 2 to 8 dropped with
+one                                                           update_dropped, 9 and 10 taken
+core reset falling 10 or 90 ns before ring    resets          second update taken for d = -6 to -2,
+edge d of an update, d = -6 to 9                              dropped from d = -1 on
+status flag against a capture                 config          read at its third ring edge, not at the
+                                                              second
+============================================  ==============  ============================================
+
+Every new check failed on release 1.1's two-stage RTL or on a four-stage copy
+(neither kept in the project): the closed-port and first-beat checks, both
+ring probes, the update window at k = 7 and 8 (1.1) or 9 and 10 (four
+stages), the core reset positions at d = -1 (1.1) or -2 (four stages) and the
+status latency. The eleven runs took 2.8 s together. The sweeps of resets in
+each handshake cycle found no fault in either broken copy by themselves, so
+they guard the state after a reset rather than the depth. The latency of
+``frame_misaligned`` is not checked exactly, since its set time is internal;
+the two overflow flags are.
 
 Coverage and mutants
 --------------------
@@ -219,11 +255,21 @@ script                                  what it holds
 ``scripts/spare_reach.py``              the reach of each spare cell at ss within the
                                         transition and delay bounds
 ``scripts/spare_coverage.py``           every logic cell of the final layout lies within
-                                        the reach of a spare of each kind of the mix
+                                        the reach of a spare of each kind of the mix; with
+                                        ``--used``, the cells that lost a kind, as a figure
+``make start-check-1.1``                the rebuilt release 1.1 netlists and final DEF have
+                                        the digests of ``runs/release_1_1.sha256``
+``scripts/spare_assign.py``             each new stage on a spare within reach, no spare
+                                        twice, no net with wires on met4 or above, drive 2
+                                        or more and at most two new pins on a net
+``scripts/clock_sink_shift.py``         no sink of a clock leaf net that gained a pin misses
+                                        hold at ff; the arrival shift of each
+``scripts/compare_gds_layers.py``       the layers that differ between two GDS files, and
+                                        no cell or instance other than a via differs
 ======================================  ===================================================
 
-On release 1.1 the scan shift and reset X checks run on the final netlist of
-the change, the SRAM clock order on its final stage and the views on its
+On releases 1.1 and 1.2 the scan shift and reset X checks run on the final
+netlist of the change (release 1.2's chain report gives the new lengths), the SRAM clock order on its final stage and the views on its
 layout. ``scripts/eco_changes.py`` checks itself on a copy of release 1.0's
 netlist with one register's data moved, which it must list; its simulation of
 4,096 random states per net can miss a difference that only rare states show,
@@ -306,8 +352,9 @@ Not checked
   is made to start a frame in that time, and the bench accepts either value
   for a frame that does, so a fault in that value alone could go unseen. The
   held and the active reset values are checked.
-- Metastability is not simulated. The crossings check holds the synchronizer
-  structure, and the assertions above hold the handshake on the held
+- Metastability is not simulated, so the extra edge that a late-resolving
+  first stage can add to the handshake window is stated, not tested. The
+  crossings check holds the three-stage synchronizer structure, and the assertions above hold the handshake on the held
   configuration in simulation, at the bench's two clock periods.
 - The SRAMs have a typical view only, so power, static drop and the SRAM read
   paths at ss and ff rest on it with a 10% derate, and are estimates. The

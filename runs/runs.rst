@@ -19,6 +19,7 @@ R07    d2038c9   sign-off         +1.775    0      +0.072    0         0        
 R08    f2579b4   release          +1.775    0      +0.072    0         0           465,657
 R09    c423c4f   sign-off (ECO)   +1.767    0      +0.071    n/a       0           498,479
 R10    6f4e317   release (ECO)    +1.767    0      +0.071    n/a       0           498,479
+R11    ab797b6   sign-off (ECO)   +1.767    0      +0.072    n/a       0           498,479
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
@@ -35,7 +36,8 @@ sign-off run and its release bars. R09 is release 1.1, an engineering change
 on R07's layout, whose area includes 3,192 spare cells; its routing was
 incremental, so no overflow figure applies. R10 is release 1.1's release run,
 which rebuilt R09 from a clean clone, passed its release bars and signed
-release 1.0 off on its own again.
+release 1.0 off on its own again. R11 is release 1.2, a metal-only change on
+R09's layout that uses its spare cells, so its area is R09's.
 
 Records:
 
@@ -49,3 +51,4 @@ Records:
 - R08 Release 1.0 run
 - R09 Release 1.1: reset configuration changed on the release 1.0 layout
 - R10 Release 1.1 run
+- R11 Release 1.2: three-flop synchronizers in the metal layers alone

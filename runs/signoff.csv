@@ -29,3 +29,18 @@ cringle_sm_1_1,setup_slack_ns,1.76706
 cringle_sm_1_1,synth_cells,35530
 cringle_sm_1_1,timed_endpoints,30615
 cringle_sm_1_1,wire_length_um,2.05208e+06
+cringle_sm_1_2,bench_row_interval_cycles,284
+cringle_sm_1_2,bench_row_latency_cycles,581
+cringle_sm_1_2,cell_area_um2,498479
+cringle_sm_1_2,core_area_um2,4.56329e+06
+cringle_sm_1_2,die_area_um2,4.65671e+06
+cringle_sm_1_2,excepted_endpoints,212
+cringle_sm_1_2,exceptions,15
+cringle_sm_1_2,hold_slack_ns,0.071914
+cringle_sm_1_2,max_delays_ns,153.333
+cringle_sm_1_2,period_ns,13.333
+cringle_sm_1_2,power_mw,82.8366
+cringle_sm_1_2,setup_slack_ns,1.76706
+cringle_sm_1_2,synth_cells,35843
+cringle_sm_1_2,timed_endpoints,30655
+cringle_sm_1_2,wire_length_um,2.05483e+06
