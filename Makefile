@@ -607,3 +607,12 @@ unit-placement: $(RELEASE_DIR)/final.def
 	  openroad -no_init -no_splash -exit scripts/report_unit_placement.tcl > $(RELEASE_DIR)/reports/final_units.log 2>&1 \
 	  || { tail -n 20 $(RELEASE_DIR)/reports/final_units.log; exit 1; }
 	@cat $(RELEASE_DIR)/reports/final_units.rpt
+
+# Mutant proofs
+# Outside CI. Each proof runs again on a broken copy, which it must refute.
+PROOFS_DIR := $(BUILD)/proofs
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --out $(PROOFS_DIR)

@@ -206,20 +206,77 @@ slot -1 source after an advance, bit 2 stuck at 1   this operand is used only wh
                                                     entries prevent at the fixed read latency
 ==================================================  ==========================================================
 
-The first and the queue's mutant were shown to change nothing on every
-reachable state: by a simulation probe over all runs of both releases (the
-backtrace's full state compared across every idle clock edge; no push ever
-following an odd held pointer) and by k-induction proofs on a copy of the
-RTL, each of which failed on a deliberately broken copy. The proofs are not
-kept in the project, and they model the clock gate as always open, drop the
-RTL's own assertions and, for the backtrace, assume its two schedule
-assertions. A one-cycle hold of the left point, forced in a scratch copy,
-makes the bench catch the queue's mutant at once; the queue's equivalence
-rests on the four-cycle read latency and the queue depth. The gate's
-``right_waiting`` hold is unreachable in this configuration for the same
-reason, so any mutant on that path survives the same way.
+The backtrace's and the left point queue's mutants are proved to change no
+register and no output. You run the two proofs with ``make mutant-proofs``,
+which is not part of CI. ``scripts/mutant_proofs.py`` copies the module from
+``rtl/`` into ``build/proofs``, makes a second copy with the mutant applied and
+runs SymbiYosys on a harness from ``tests/proofs`` that drives both copies with
+the same inputs. The script lists every register and memory word of the
+elaborated original, and each must equal the mutant's on every clock edge, as
+must every output. Both copies start in reset from the same power-up state,
+which is otherwise free. The clock gate cell is modelled as the kit's cell
+works, with its enable latched while the clock is low, and each register behind
+it becomes a register with a clock enable. A proof passes only when k-induction
+closes. The invariants that the induction needs are proved with it and are
+never assumed.
 
-The last one is a weakness: the array's handling of a gap right before an
+=====================  ====================================================  ==================================================
+proof                  what is proved                                        what is assumed
+=====================  ====================================================  ==================================================
+``backtrace_enable``   with ``unit_busy`` stuck at 1, the backtrace and its  a row is pushed only while fewer than four rows
+                       match queue hold the original's state and drive its   wait between push and walk
+                       outputs, for any rows, pointer words, points, TREADY
+                       and scan enable
+``left_queue_hold``    with bit 0 of the left queue's ``write_pointer``      the advance decision and the 31 pair filter
+                       stuck at 0 on its hold path, the candidate gate       results are free, and the same in both copies
+                       holds the original's state in every other register
+                       and drives its outputs, for any input. The pointer
+                       differs only in bit 0 and never in a cycle with a
+                       push
+=====================  ====================================================  ==================================================
+
+The backtrace's assumption is the first of its two schedule assertions, which
+every testbench run checks. It is not proved for the block. The second
+assertion (no row written while seven are pending) is not needed by the proof
+and is left out of it. The match queue's overflow assertion is clocked by the
+gated clock, so the harness checks the same rule on every edge instead, and it
+is proved.
+
+The gate's proof frees the advance decision and the pair filters because the
+solver did not finish with the comparators of both copies within the time-out.
+The advance still needs a valid left point past the row's first and an occupied
+window entry 0, as in the RTL, so the proof covers every image. The cut is
+sound, because until the copies first differ they compute the same decisions
+from the same state. On the way the proof shows, for any input, that the left
+point is never held and that the left reads never wait for credit. The gate's
+``right_waiting`` hold is therefore unreachable, and any mutant on that path
+survives the same way. The point queues' two credit assertions and two of the
+gate's three row hand-over assertions are proved. The third (no shadow read in
+the cycle of a take) holds only for the row sequencer's counts, so it is left
+out of the proof and is checked by the testbench alone. The proof holds for
+the gate as configured, with 31 slots, six queue entries and a read latency of
+four cycles.
+
+Each proof is run again on a broken copy in which the mutant does change the
+state. The run must find a trace from reset on which a compared register
+differs, and both broken copies are refuted:
+
+=====================  ==================================================  ==============================================
+proof                  broken copy                                         result
+=====================  ==================================================  ==============================================
+``backtrace_enable``   the original's ``unit_busy`` without its            refuted: ``m_match_tvalid`` differs in cycle
+                       ``m_match_tvalid`` term                             13, counted from reset
+``left_queue_hold``    the same fault in the right point queue, whose      refuted: the right queue pushes at the
+                       reads wait for credit                               corrupted pointer in cycle 18
+=====================  ==================================================  ==============================================
+
+Some points remain unproved. The backtrace's schedule rule and the gate's
+third hand-over rule rest on the testbench's assertions. The proofs are made on
+the RTL with a behavioural model of the clock gate cell, and timing analysis
+alone shows that the enable meets the cell's setup time. The array clock
+gate's, the bucketer's and the slot -1 mutants have no proof.
+
+The slot -1 mutant is a weakness: the array's handling of a gap right before an
 advance is reached by no test of the block. Stimulus with rows that open
 with occluded points and advances was added for it (the ``advance`` run and
 two of the model's cases) and does not reach it.
@@ -266,6 +323,9 @@ script                                  what it holds
                                         hold at ff; the arrival shift of each
 ``scripts/compare_gds_layers.py``       the layers that differ between two GDS files, and
                                         no cell or instance other than a via differs
+``scripts/mutant_proofs.py``            two surviving mutants change no register and no
+                                        output (k-induction, ``make mutant-proofs``); each
+                                        broken copy is refuted
 ======================================  ===================================================
 
 On releases 1.1 and 1.2 the scan shift and reset X checks run on the final

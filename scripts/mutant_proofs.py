@@ -1,0 +1,330 @@
+#!/usr/bin/env python3
+# Proofs of the surviving mutants
+
+import argparse
+import json
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+PROOF_DIR = Path("tests/proofs")
+RTL_DIR = Path("rtl")
+TOOLS = ["yosys", "sby", "yosys-smtbmc", "yices-smt2"]
+CELL_MODEL = "clock_gate_cell.sv"
+STATE_INCLUDE = "state_compare.svh"
+
+# Each .sby file limits its solver to 280 s. This limit also stops a run that hangs
+# outside the solver, in elaboration for example.
+RUN_TIMEOUT = 330
+
+FLIP_FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe",
+              "$sdffce", "$dffsr", "$dffsre", "$ff"}
+
+BACKTRACE_MUTANT = [
+    ("module backtrace #(", "module backtrace_mutant #("),
+    ("  assign unit_busy = !rst_n\n", "  assign unit_busy = 1'b1 || !rst_n\n"),
+]
+
+LEFT_QUEUE_INSTANCE = "  point_queue #(\n    .WIDTH(32),\n    .DEPTH(QUEUE_DEPTH),\n    .LATENCY(READ_LATENCY)\n  ) u_left_queue ("
+RIGHT_QUEUE_INSTANCE = LEFT_QUEUE_INSTANCE.replace("u_left_queue", "u_right_queue")
+
+HOLD_PATH_FAULT = [
+    ("module point_queue #(", "module point_queue_mutant #("),
+    ("      if (push)\n        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;\n",
+     "      if (push)\n        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;\n"
+     "      else\n        write_pointer[0] <= 1'b0;\n"),
+]
+
+
+def gate_mutant(instance):
+    return [
+        ("module candidate_gate #(", "module candidate_gate_mutant #("),
+        (instance, instance.replace("  point_queue #(", "  point_queue_mutant #(")),
+    ]
+
+
+# Each proof compares the project's module with a copy that carries the mutant. The
+# broken copy changes that pair so that the mutant does reach the state, and its run
+# must find a trace from reset on which a compared register or output differs.
+PROOFS = [
+    {
+        "name": "backtrace_enable",
+        "mutant": "backtrace unit_busy stuck at 1",
+        "sby": "backtrace_enable.sby",
+        "harness": "backtrace_enable_proof.sv",
+        "module": "backtrace",
+        "rtl": ["clock_gate.sv", "match_queue.sv", "backtrace.sv"],
+        "handled": [],
+        "proof": {
+            "copies": {"backtrace_mutant.sv": ("backtrace.sv", BACKTRACE_MUTANT)},
+            "patches": {},
+        },
+        "broken": {
+            "description": "the original's enable without its m_match_tvalid term",
+            "copies": {"backtrace_mutant.sv": ("backtrace.sv", BACKTRACE_MUTANT)},
+            "patches": {"backtrace.sv": [("                     || queue_occupancy != '0\n"
+                                          "                     || m_match_tvalid;\n",
+                                          "                     || queue_occupancy != '0;\n")]},
+        },
+    },
+    {
+        "name": "left_queue_hold",
+        "mutant": "left point queue write_pointer bit 0 stuck at 0 on its hold path",
+        "sby": "left_queue_hold.sby",
+        "harness": "left_queue_hold_proof.sv",
+        "module": "candidate_gate",
+        "rtl": ["clock_gate.sv", "point_queue.sv", "pair_filter.sv", "candidate_gate.sv"],
+        "handled": ["u_left_queue.write_pointer", "u_right_queue.write_pointer"],
+        "proof": {
+            "copies": {"point_queue_mutant.sv": ("point_queue.sv", HOLD_PATH_FAULT),
+                       "candidate_gate_mutant.sv": ("candidate_gate.sv", gate_mutant(LEFT_QUEUE_INSTANCE))},
+            "patches": {},
+        },
+        "broken": {
+            "description": "the same fault in the right point queue",
+            "copies": {"point_queue_mutant.sv": ("point_queue.sv", HOLD_PATH_FAULT),
+                       "candidate_gate_mutant.sv": ("candidate_gate.sv", gate_mutant(RIGHT_QUEUE_INSTANCE))},
+            "patches": {},
+        },
+    },
+]
+
+DONE_LINE = re.compile(r"DONE \((\w+), rc=(\d+)\)")
+RETURNED_LINE = re.compile(r"summary: engine_\d+ \(.*\) returned (\w+)(?: for (\w+))?")
+FAILED_LINE = re.compile(r"summary:\s+failed assertion (\S+) at (\S+)(?: step (\d+))?")
+
+
+class ProofError(Exception):
+    pass
+
+
+def log(message):
+    print(f"mutant_proofs: {message}", flush=True)
+
+
+def substitute(text, changes, label):
+    for old, new in changes:
+        count = text.count(old)
+        if count != 1:
+            raise ProofError(f"{label}: expected text found {count} times, not once: {old.splitlines()[0]!r}")
+        text = text.replace(old, new)
+    return text
+
+
+def run_command(command, folder, log_path, timeout):
+    with open(log_path, "w") as output:
+        try:
+            process = subprocess.Popen(command, cwd=folder, stdout=output, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
+        except OSError as error:
+            raise ProofError(f"{command[0]} did not start: {error}")
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise ProofError(f"{command[0]} did not finish in {timeout} s, see {log_path}")
+
+
+def sv_name(net, index=None):
+    if not re.fullmatch(r"[A-Za-z_][\w.\[\]]*", net):
+        raise ProofError(f"register {net!r} has no name that the harness can refer to")
+    return net if index is None else f"{net}[{index}]"
+
+
+def list_state(proof, folder):
+    # Elaborate the original alone and list its registers and memories
+    files = [CELL_MODEL] + proof["rtl"]
+    script = (f"read_slang --top {proof['module']} {' '.join(files)}; prep -top {proof['module']}; "
+              f"flatten; chformal -remove; opt_clean; write_json state.json")
+    status = run_command(["yosys", "-q", "-p", script], folder, folder / "state.log", RUN_TIMEOUT)
+    if status != 0:
+        raise ProofError(f"elaboration of {proof['module']} failed, see {folder / 'state.log'}")
+    design = json.loads((folder / "state.json").read_text())
+    module = design["modules"][proof["module"]]
+
+    # Name each register bit by its shortest public net
+    bit_names = {}
+    for net, info in module["netnames"].items():
+        if info.get("hide_name", 0) or "$" in net:
+            continue
+        offset = info.get("offset", 0)
+        width = len(info["bits"])
+        for position, bit in enumerate(info["bits"]):
+            if isinstance(bit, str):
+                continue
+            index = offset + (width - 1 - position if info.get("upto", 0) else position)
+            key = (net.count("."), len(net), net)
+            if bit not in bit_names or key < bit_names[bit][0]:
+                bit_names[bit] = (key, net, index, width)
+
+    registers = {}
+    memories = []
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] in FLIP_FLOPS:
+            for bit in cell["connections"]["Q"]:
+                if bit not in bit_names:
+                    raise ProofError(f"a bit of register cell {cell_name} has no public name")
+                _, net, index, width = bit_names[bit]
+                registers.setdefault(net, (width, set()))[1].add(index)
+        elif cell["type"] == "$mem_v2":
+            memory = cell["parameters"]["MEMID"].lstrip("\\")
+            size = int(cell["parameters"]["SIZE"], 2)
+            offset = int(cell["parameters"]["OFFSET"], 2)
+            memories.append((memory, offset, size))
+        elif cell["type"] == "$dlatch" and all(bit_names.get(bit, (0, ""))[1].endswith(".u_cell.enable_latch")
+                                              for bit in cell["connections"]["Q"]):
+            continue
+        elif cell["type"].startswith("$mem") or cell["type"].startswith("$dlatch"):
+            raise ProofError(f"cell {cell_name} of type {cell['type']} is not handled")
+
+    compared = []
+    for net, (width, indices) in sorted(registers.items()):
+        if len(indices) == width:
+            compared.append(sv_name(net))
+        else:
+            compared += [sv_name(net, index) for index in sorted(indices)]
+    for memory, offset, size in sorted(memories):
+        compared += [sv_name(memory, offset + word) for word in range(size)]
+
+    for name in proof["handled"]:
+        if name not in compared:
+            raise ProofError(f"{name}, which the harness compares itself, is not a register of {proof['module']}")
+    compared = [name for name in compared if name not in proof["handled"]]
+    return compared, len(registers), len(memories)
+
+
+def write_state_include(path, module, compared, register_count, memory_count):
+    lines = [f"// Generated by scripts/mutant_proofs.py from the elaborated {module}: "
+             f"{register_count} registers and {memory_count} memories", "",
+             "always_comb begin", "  if (first_cycle) begin"]
+    lines += [f"    assume (u_original.{name} == u_mutant.{name});" for name in compared]
+    lines += ["  end"]
+    labels = set()
+    for name in compared:
+        label = "same_" + re.sub(r"\W+", "_", name).strip("_")
+        while label in labels:
+            label += "_"
+        labels.add(label)
+        lines.append(f"  {label}: assert (u_original.{name} == u_mutant.{name});")
+    lines += ["end", ""]
+    path.write_text("\n".join(lines))
+
+
+def stage(proof, variant, root):
+    folder = root / proof["name"] / variant
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    setup = proof[variant]
+
+    for name in proof["rtl"]:
+        source = RTL_DIR / name
+        if not source.is_file():
+            raise ProofError(f"{source} is missing")
+        text = source.read_text()
+        if name in setup["patches"]:
+            text = substitute(text, setup["patches"][name], f"{variant} patch of {name}")
+        (folder / name).write_text(text)
+    for name, (source_name, changes) in setup["copies"].items():
+        text = (RTL_DIR / source_name).read_text()
+        (folder / name).write_text(substitute(text, changes, f"mutant copy {name}"))
+    for name in [CELL_MODEL, proof["harness"], proof["sby"]]:
+        source = PROOF_DIR / name
+        if not source.is_file():
+            raise ProofError(f"{source} is missing")
+        shutil.copy(source, folder / name)
+
+    compared, register_count, memory_count = list_state(proof, folder)
+    write_state_include(folder / STATE_INCLUDE, proof["module"], compared, register_count, memory_count)
+    log(f"{proof['name']} {variant}: comparing {len(compared)} registers and memory words "
+        f"({register_count} registers, {memory_count} memories) besides {len(proof['handled'])} handled in the harness")
+    return folder
+
+
+def run_sby(proof, variant, folder):
+    task = "proof" if variant == "proof" else "broken"
+    log_path = folder / "sby.log"
+    start = time.monotonic()
+    status = run_command(["sby", "-f", proof["sby"], task], folder, log_path, RUN_TIMEOUT)
+    seconds = time.monotonic() - start
+    text = log_path.read_text(errors="replace")
+    done = DONE_LINE.findall(text)
+    if len(done) != 1:
+        raise ProofError(f"no single result line in {log_path} (exit {status})")
+    result = done[0][0]
+    returned = RETURNED_LINE.findall(text)
+    failed = FAILED_LINE.findall(text)
+    return result, returned, failed, seconds, log_path
+
+
+def check_proof(proof, root):
+    folder = stage(proof, "proof", root)
+    log(f"{proof['name']}: proving that '{proof['mutant']}' changes no register or output")
+    result, returned, failed, seconds, log_path = run_sby(proof, "proof", folder)
+    passes = {phase for verdict, phase in returned if verdict == "pass"}
+    if result == "PASS" and {"basecase", "induction"} <= passes and not failed:
+        log(f"PASS proof {proof['name']}: basecase and induction hold ({seconds:.0f} s)")
+        return True
+    details = "; ".join(f"{label} at {where}" for label, where, _ in failed) or "no failed assertion named"
+    log(f"FAIL proof {proof['name']}: result {result}, {details} ({seconds:.0f} s, see {log_path})")
+    return False
+
+
+def check_broken(proof, root):
+    folder = stage(proof, "broken", root)
+    log(f"{proof['name']}: broken copy, {proof['broken']['description']}, must be refuted")
+    result, returned, failed, seconds, log_path = run_sby(proof, "broken", folder)
+    labels = [label.split(".")[-1] for label, _, _ in failed]
+    state_failures = [label for label in labels if label.startswith("same_")]
+    if result == "FAIL" and state_failures:
+        steps = sorted({int(step) for _, _, step in failed if step})
+        at = f" at step {steps[0]}" if steps else ""
+        log(f"PASS broken {proof['name']}: refuted{at}, {', '.join(sorted(set(state_failures)))} "
+            f"({seconds:.0f} s)")
+        return True
+    log(f"FAIL broken {proof['name']}: result {result}, failed {', '.join(labels) or 'nothing'} "
+        f"({seconds:.0f} s, see {log_path})")
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=Path("build/proofs"), help="work folder")
+    parser.add_argument("--only", action="append", default=[], help="run only this proof")
+    arguments = parser.parse_args()
+
+    missing = [tool for tool in TOOLS if shutil.which(tool) is None]
+    if missing:
+        log(f"FAIL tools missing: {', '.join(missing)}")
+        return 1
+
+    selected = [proof for proof in PROOFS if not arguments.only or proof["name"] in arguments.only]
+    unknown = set(arguments.only) - {proof["name"] for proof in PROOFS}
+    if unknown or not selected:
+        log(f"FAIL unknown proof: {', '.join(sorted(unknown)) or 'none selected'}")
+        return 1
+
+    root = arguments.out.resolve()
+    failures = 0
+    for proof in selected:
+        for check in (check_proof, check_broken):
+            try:
+                if not check(proof, root):
+                    failures += 1
+            except ProofError as error:
+                log(f"FAIL {check.__name__.split('_')[1]} {proof['name']}: {error}")
+                failures += 1
+
+    total = 2 * len(selected)
+    log(f"{total - failures} of {total} runs passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
