@@ -20,6 +20,7 @@ R08    f2579b4   release          +1.775    0      +0.072    0         0        
 R09    c423c4f   sign-off (ECO)   +1.767    0      +0.071    n/a       0           498,479
 R10    6f4e317   release (ECO)    +1.767    0      +0.071    n/a       0           498,479
 R11    ab797b6   sign-off (ECO)   +1.767    0      +0.072    n/a       0           498,479
+R12    ced569f   release (ECO)    +1.767    0      +0.072    n/a       0           498,479
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
@@ -37,7 +38,9 @@ on R07's layout, whose area includes 3,192 spare cells; its routing was
 incremental, so no overflow figure applies. R10 is release 1.1's release run,
 which rebuilt R09 from a clean clone, passed its release bars and signed
 release 1.0 off on its own again. R11 is release 1.2, a metal-only change on
-R09's layout that uses its spare cells, so its area is R09's.
+R09's layout that uses its spare cells, so its area is R09's. R12 is
+release 1.2's release run, which rebuilt R11 from a clean clone, passed its
+release bars and signed releases 1.1 and 1.0 off on their own again.
 
 Records:
 
@@ -52,3 +55,4 @@ Records:
 - R09 Release 1.1: reset configuration changed on the release 1.0 layout
 - R10 Release 1.1 run
 - R11 Release 1.2: three-flop synchronizers in the metal layers alone
+- R12 Release 1.2 run

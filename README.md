@@ -7,86 +7,92 @@ program over a band of 27 right points for every left point, and returns
 subpixel disparities on a 48-bit AXI4-Stream port. The block `cringle_sm` is
 one flat level on sky130_fd_sc_hd with six sky130_sram_2kbyte_1rw1r_32x512_8
 macros, clocked at 75 MHz (ss, 1.60 V, 100 C). Configuration and status sit on
-a serial register ring in a 10 MHz clock domain. The current release is 1.1.
+a serial register ring in a 10 MHz clock domain. The current release is 1.2.
 
 ![Routed layout](runs/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 changes the power-up configuration on the register ring:
-`disparity_max` resets to 96 (was 64), `orientation_tolerance` to 3 (was 4)
-and `occlusion_penalty` to 20 (was 24), so that the block matches sensibly
-for the product's camera pair and optics before the ring is first written.
-Nothing else in the function changes. Chip integration holds release 1.0 in
-place, so release 1.1 is an engineering change on release 1.0's routed
-layout: the 18 configuration registers whose next state or reset differs were
-patched (6 gates added, 12 registers replaced by the scan cell of the other
-reset kind, 5 gates removed), 3,192 spare cells were laid down in 228
-clusters for the next change, and only the changed nets were routed again.
-Pins, pin order, outline, supply pins, clock trees and the place of every
-other cell are those of release 1.0. Its release commit is `6f4e317`. Its
-figures come from the layout of record R09 in `runs/`, built at commit
-`c423c4f`, on which the whole sign-off run ended in **SIGNOFF PASS**. The
-release run (R10) rebuilt the same layout, byte for byte, from a clean clone
-of `6f4e317`: `make signoff` and `signoff run --release` ended in **SIGNOFF
-PASS**, and so did `make signoff RELEASE=1.0` for release 1.0 on its own; `doc/integration.rst` (Release 1.1) says what
-changed for the integrator. Power and static drop rest on the SRAMs'
-typical-only view and are estimates.
+Release 1.2 gives every synchronizer of a clock-domain crossing and of a
+reset release three flip-flops, as the chip's reliability rules require:
+the request, acknowledge, core-ready and three status synchronizers and both
+reset synchronizers, eight new registers. What the ports show moves by one
+edge of the receiving clock (the integration notes, Release 1.2, list every
+figure). Chip integration holds release 1.1's base layers, so the change was
+made in the metal layers alone on release 1.1's routed layout: eight of
+release 1.1's spare flip-flops (seven sdfrtp_1, one sdfstp_1 between two
+spare inverters) and one spare buffer became the new stages, only the 46
+nets whose pins changed were routed again, on met1 to met3, and no cell was
+added, moved, resized or removed. The masks that differ from release 1.1's
+are li1, mcon, met1, via, met2, via2 and met3; via3, met4, via4 and met5 are
+unchanged. Its figures come from the layout of record R11 in `runs/`, built
+at commit `ab797b6`, on which the whole sign-off run passed every check but
+`record`, whose reference rows it then gave. Its release commit is
+`ced569f`. The release run (R12) rebuilt the same layouts, byte for byte,
+from a clean clone of `ced569f`: `make signoff` ended in **SIGNOFF PASS**
+with every own check passing, and so did `signoff run --release` and
+`make signoff RELEASE=1.1` and `RELEASE=1.0` for the earlier releases on
+their own. `doc/integration.rst` (Release 1.2) says what changed for the
+integrator.
 
-![Spare cells](runs/spare_cells.png)
-
-| target | limit | release 1.1 | release 1.0 | run |
+| target | limit | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
-| reset values | 96, 3, 20 | read back over the ring after each reset; frame on the reset values matched against the model | 64, 4, 24 | R09 sign-off, bench |
-| core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 13.333 ns | +1.767 ns | +1.775 ns | R09 / R07 sign-off |
-| hold at ff, 50 ps uncertainty | slack >= 0 | +0.071 ns | +0.072 ns | R09 / R07 sign-off |
-| scan shift at 25 MHz | slack >= 0 | +15.63 ns setup, +0.071 ns hold | +15.63 ns, +0.072 ns | R09 / R07 sign-off |
-| row interval, full rows back to back | <= 300 cycles | 284 cycles | 284 cycles | R09 / R07 sign-off, bench |
-| row latency, last point in to last match out | <= 640 cycles | 581 cycles | 581 cycles | R09 / R07 sign-off, bench |
-| the change kept release 1.0's layout | pins, order, outline, placement, clock trees | frozen check passes; 3,210 cells added, 17 removed, 0 resized, 0 moved, 881 nets rerouted | (start) | R09 sign-off |
-| rebuilt start | release 1.0's netlist and DEF | digests equal (`make start-check`) | - | R09 |
-| spare cells | every logic cell within reach of each kind | 228 clusters, 3,192 cells, 100% within reach, 4,552 decap cells replaced | none | R09 own checks |
-| size | about 36,000 cells, B from 16 to 32 | 35,530 cells synthesized, 51,819 placed with spares | 36,514, 48,626 | R09 / R07 sign-off |
-| macros | six 512x32 SRAMs, >= 1.70 mm2 | 1,707,231 um2 | same | R09 sign-off |
-| outline | 1.6:1 at 45% starting utilization | 2721.82 x 1710.88 um die, 49.4% placed | same die, 48.6% | R09 / R07 sign-off |
-| pins | streams and matches south, ring and scan north | unchanged | held by `scripts/check_floorplan.py` | R09 frozen check, CI |
-| static IR drop per rail, 3 mW per SRAM | <= 3% | 0.25% (estimate) | 0.25% | R09 / R07 sign-off |
-| clock insertion delay, core_clk at ss | as short as the tree allows | 3.43 ns mean at the port registers | 3.43 ns | R09 / R07 sign-off |
-| SRAM input slew at ss | <= 0.15 ns (own limit) | 0.140 ns | 0.140 ns | R09 / R07 final stage |
-| SRAM clock no earlier than its capture registers | lead <= 0 | -0.097 ns | -0.096 ns | R09 / R07 final stage |
-| DRC (KLayout deck), LVS, antennas | clean | 0 markers, pass, pass | same | R09 / R07 sign-off |
-| hand-off views read back | no error, ports and supplies alike | pass; LEF pins as release 1.0's, port arcs within 17 ps | pass | R09 `make views`, `make compare-views` |
-| coverage of lines and branches | >= 90% | 99.7% and 99.0% | same | R09 / R07 sign-off |
-| mutants caught, all and control | >= 85% and 70% | 27 of 30 and 18 of 20 (26 in R09, before the `skip_margins` case) | 27 of 30, 18 of 20 | R10 / R07 sign-off |
-| scan chains | 8 in core_clk, 1 in ring_clk | 9 of 9 shift correctly | 9 of 9 | R09 / R07 own checks |
-| control outputs after reset | never unknown | 0 unknown, RTL and netlist | 0 | R09 / R07 own checks |
+| synchronizers | three flip-flops in each | 8 of 8 stages added; crossings check with `stages = 3` passes | two | R11 sign-off |
+| ports after a reset | one receiving-clock edge later | streams open at core edge 4, first beat at 5; ring acts from edge 5; flags in 3 ring edges | edge 3, beat at 4; ring from 4; flags in 2 | R12 bench |
+| handshake | two ring and two core periods longer | updates dropped at ring edges 2 to 8 after a taken one, taken at 9 | 2 to 6 | R12 bench |
+| metal-only change | no base-layer change, grid and upper layers held | frozen check passes: 0 added, 0 removed, 0 resized, 0 moved, 46 nets rerouted (the changed ones); via3 to met5 unchanged | (start) | R11 sign-off |
+| rebuilt starts | release 1.0's and 1.1's digests | equal (`make start-check`, `start-check-1.1`) | - | R11 |
+| core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 13.333 ns | +1.767 ns | +1.767 ns | R11 / R09 sign-off |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.072 ns | +0.071 ns | R11 / R09 sign-off |
+| scan shift at 25 MHz | slack >= 0 | +15.63 ns setup, +0.072 ns hold | +15.63 ns, +0.071 ns | R11 / R09 sign-off |
+| clock leaf nets that took a new pin | timed at ff, each sink's shift | 6 nets, 79 sinks, shift up to 27 ps at ff and 72 ps at ss, worst hold 0.167 ns | - | R11 `make clock-sink-shift` |
+| row interval, full rows back to back | <= 300 cycles | 284 cycles | 284 cycles | R11 / R09 sign-off, bench |
+| row latency, last point in to last match out | <= 640 cycles | 581 cycles | 581 cycles | R11 / R09 sign-off, bench |
+| scan chains | 8 in core_clk, 1 in ring_clk | 9 of 9 shift correctly; chains 0, 2, 8 at 903, 904, 109 | 9 of 9; 902, 903, 103 | R11 own checks |
+| control outputs after reset | never unknown | 0 unknown, RTL and netlist | 0 | R11 / R09 own checks |
+| spare cells left | a figure | 927 of 48,608 logic cells lost a kind within reach | 0 lost | R11 `make spare-reach-left` |
+| static IR drop per rail, 3 mW per SRAM | <= 3% | 0.25% (estimate) | 0.25% | R11 / R09 sign-off |
+| SRAM clock no earlier than its capture registers | lead <= 0 | -0.097 ns | -0.097 ns | R12 / R09 final stage |
+| DRC (KLayout deck), LVS, antennas | clean | 0 markers, pass, pass | same | R11 / R09 sign-off |
+| hand-off views read back | no error, ports and supplies alike | pass; LEF pins as release 1.1's, core_clk port arcs within 27 ps | pass | R11 `make views`, `make compare-views` |
+| coverage of lines and branches | >= 90% | 99.7% and 99.0% | same | R11 / R09 sign-off |
+| mutants caught, all and control | >= 85% and 70% | 27 of 30 and 18 of 20 | 27, 18 (R10) | R12 sign-off |
+| size | about 36,000 cells | 35,843 synthesized, placed as release 1.1 | 35,530 | R11 sign-off |
 
-The global-route RC correlation and the stage margins belong to the layout
-run and are release 1.0's (R07): worst layer 7.5% against 10%, worst endpoint
-0.338 ns against 0.4 ns, every stage within its margin.
+Power and static drop rest on the SRAMs' typical-only view and are
+estimates. The global-route RC correlation and the stage margins belong to
+the layout run and are release 1.0's (R07).
 
-Open, and listed in `doc/verification.rst`: mutants that no test of the
-block reaches; metastability is not simulated; glitch power is left out; the
-SRAM paths, power and drop rest on a typical-only view read beyond its
-0.04 ns slew range; the density rules were not run and the block ships
-without metal fill; the endpoint correlation keeps a known pessimism of about
-0.15 ns on short nets; the placer does not follow the planned west-to-east
-strip; the router rewrote the wires of 586 untouched nets during the change;
-and the pending configuration's own reset value is checked only indirectly.
+Open, and listed in `doc/verification.rst`: metastability is not simulated,
+so the extra edge that a late-resolving first stage can add to the handshake
+window is stated, not tested; the `frame_misaligned` latency is not checked
+exactly; mutants that no test of the block reaches (the backtrace's clock
+gate enable and the queue's held pointer are shown unable to change state
+by the proofs of `make mutant-proofs`, outside CI); glitch power is left
+out; the SRAM paths, power and drop rest on a typical-only view read beyond
+its 0.04 ns slew range; the density rules were not run and the block ships
+without metal fill; the endpoint correlation keeps a known pessimism of
+about 0.15 ns on short nets; the placer does not follow the planned
+west-to-east strip; release 1.1's change rewrote the wires of 586 untouched
+nets; and the pending configuration's own reset value is checked only
+indirectly.
 
-## Release 1.0
+## Releases and how each is built
 
-Release 1.0 is the first hand-off, release commit `f2579b4`, whose figures
-come from the layout of record R07 (built at `d2038c9`); its release run R08
-rebuilt it from a clean clone and passed `make signoff` and `signoff run
---release`. The tree still builds and signs off release 1.0 on its own:
-synthesis with `CRINGLE_SM_RELEASE_1_0` defined gives its netlist byte for
-byte, the flow its layout, and
+Each release stays buildable from this checkout. Release 1.0's sources are
+`rtl/`, `tb/`, `model/` and `tests/` as release 1.0 shipped them; each later
+release is the one before with its patch in `eco/`, applied by make to a copy
+under `build/`, and an engineering change on the routed database of the
+release before it (specification, Engineering change).
 
-    make signoff RELEASE=1.0
+| release | commit | what changed | layout | sign-off |
+|---|---|---|---|---|
+| 1.2 | `ced569f` | three-flop synchronizers, metal only | R11, `make eco-1.2` on 1.1's final database | `make signoff` (`signoff/cringle_sm_1_2.toml`) |
+| 1.1 | `6f4e317` | reset values 96, 3, 20; 228 spare clusters | R09, `make eco-1.1` on 1.0's final database | `make signoff RELEASE=1.1` (`signoff/cringle_sm_1_1.toml`) |
+| 1.0 | `f2579b4` | first release | R07, `make final` | `make signoff RELEASE=1.0` (`signoff/cringle_sm.toml`) |
 
-runs `signoff/cringle_sm_1_0.toml` (the RTL and bench with that define) and
-the project's own checks on it, with its views in `build/views_1_0`.
+Release 1.1's layout is R09's byte for byte and release 1.0's R07's
+(`runs/release_1_1.sha256`, `runs/release_1_0.sha256`).
 
 ## RTL freeze
 
@@ -124,16 +130,18 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests; `signoff run` on the lock, design
-description, testbench, coverage and mutants of release 1.1; release 1.0's
+description, testbench, coverage and mutants of release 1.0; release 1.0's
 flow through global placement and scan stitching; the flow log check (no
 unconstrained endpoint, no constraint that matches nothing, no unconnected
 supply, no illegal macro); the equivalence proof of the stitched netlist
-against release 1.0's RTL; `signoff run --early` on the placed layout; the
-floorplan and scan target check; the scan shift simulation; the reset X
-check; then release 1.0's routed layout, checked against its digests, and the
-release 1.1 change on it; the spare cells' reach; and the scan shift and
-reset X checks on release 1.1's netlist. It ends with a line `N passed, N
-failed`.
+against the RTL; `signoff run --early` on the placed layout; the floorplan
+and scan target check; the scan shift simulation; the reset X check; the
+patched sources of releases 1.1 and 1.2 and their model tests; release 1.1's
+bench, and release 1.2's bench, coverage and mutants; release 1.0's and 1.1's
+routed layouts, checked against their digests, and the release 1.2 change on
+them; the spare cells' reach in release 1.1; and the scan shift and reset X
+checks on the netlists of releases 1.1 and 1.2. It ends with a line
+`N passed, N failed`.
 
 Other targets:
 
@@ -143,12 +151,18 @@ Other targets:
 | `make place` | floorplan to detailed placement in `build/flow` |
 | `make route` | clock tree, global and detailed routing |
 | `make final` | final database, DEF, netlist, SPEF per corner, GDS and picture |
-| `make views` | hand-off views of the release in `build/views` (`build/views_1_0` with `RELEASE=1.0`): GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, each read back |
-| `make synth-eco` | the current RTL's netlist in `build/synth_eco`, which the change takes |
-| `make eco-final` | release 1.1: the change on release 1.0's final layout, in `build/eco` |
-| `make start-check` | release 1.0's rebuilt netlists and DEF against `runs/release_1_0.sha256` |
-| `make spare-coverage` | every logic cell within reach of a spare of each kind |
-| `make compare-views` | both releases' views, and release 1.1's against release 1.0's |
-| `make signoff` | release 1.1 from a clean checkout (release 1.0, then the change), the sign-off command and the project's own checks; `RELEASE=1.0` signs release 1.0 off instead |
-| `make spare-picture` | `runs/spare_cells.png`, the spare cells on the final layout |
+| `make views` | hand-off views of the release in `build/views_1_2` (`RELEASE=1.1` or `1.0` for the others): GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, each read back |
+| `make sources` | releases 1.1 and 1.2's RTL, bench, model and cases in `build/src_1_1` and `build/src_1_2` |
+| `make synth-1.1`, `make synth-1.2` | their netlists in `build/synth_1_1` and `build/synth_1_2` |
+| `make eco-1.1` | release 1.1: the change on release 1.0's final layout, in `build/eco_1_1` |
+| `make eco-1.2` | release 1.2: the metal-only change on release 1.1's final layout, in `build/eco_1_2` |
+| `make start-check`, `make start-check-1.1` | release 1.0's and 1.1's rebuilt netlists and DEF against `runs/release_1_0.sha256` and `runs/release_1_1.sha256` |
+| `make spare-assignment` | release 1.2's spare assignment and its report |
+| `make clock-sink-shift` | arrival shift and hold of every sink on the clock leaf nets that release 1.2 loaded |
+| `make masks` | the layers whose shapes differ between release 1.1's and 1.2's GDS |
+| `make spare-coverage`, `make spare-reach-left` | every logic cell within reach of a spare of each kind in release 1.1; the cells that lost a kind in release 1.2 |
+| `make compare-views` | the release's views against the release before it |
+| `make signoff` | release 1.2 from a clean checkout (release 1.0, the 1.1 change, the 1.2 change), the sign-off command and the project's own checks; `RELEASE=1.1` or `RELEASE=1.0` signs those off instead |
+| `make mutant-proofs` | the proofs behind two surviving mutants, each also run on a broken copy (outside CI) |
+| `make spare-picture` | `runs/spare_cells.png`, the spare cells on release 1.1's final layout |
 | `make layout-picture` | the picture at the top of this page, `runs/layout.png`, from the final layout |
