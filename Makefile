@@ -8,6 +8,11 @@ MAKEFLAGS += --no-builtin-rules
 
 include tools/tools.mk
 
+# Installed flow scripts, whose sky130hd platform LEFs the antenna check reads as
+# sign-off does. Exported, so that a stage's own sessions find them in any environment.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # Folders and inputs
 THREADS ?= 8
 BUILD := build
@@ -24,8 +29,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 NETLIST := $(SYNTH_DIR)/cringle_sm.v
 BAND ?=
 
-# Stage margin in ns from the stage table: $(call margin,row)
-margin = $(or $(shell awk -F, '$$1 == "$(1)" {print $$2}' $(MARGINS)),$(error no margin for $(1) in $(MARGINS)))
+# Stage margin in ns from a stage table, release 1.x's unless named: $(call margin,row,table)
+margin = $(or $(shell awk -F, '$$1 == "$(1)" {print $$2}' $(or $(2),$(MARGINS))),$(error no margin for $(1) in $(or $(2),$(MARGINS))))
 
 # Content stamps
 # $(call stamp,files,settings) rewrites the target only when the files' contents or the
@@ -60,15 +65,22 @@ SYNTH_1_2_DIR := $(BUILD)/synth_1_2
 NETLIST_1_1 := $(SYNTH_1_1_DIR)/cringle_sm.v
 NETLIST_1_2 := $(SYNTH_1_2_DIR)/cringle_sm.v
 
-# $(call synthesis,folder,RTL files,inputs)
+# Release 2.0 is the 90 MHz grade: release 1.2's function with its own constraints and
+# stage table, synthesized from release 1.2's RTL with the timing patch eco/release_2_0.patch
+FUNC_90_SDC := constraints/cringle_sm_90_func.sdc
+MARGINS_2_0 := tech/stage_margins_2_0.csv
+SYNTH_2_0_DIR := $(BUILD)/synth_2_0
+NETLIST_2_0 := $(SYNTH_2_0_DIR)/cringle_sm.v
+
+# $(call synthesis,folder,RTL files,inputs,constraints,stage table)
 define synthesis
 $(1)/synth.stamp: $(TECH_DIR)/setup.tcl $(3) FORCE
-	$$(call stamp,$(2) tools/synth.tcl $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,synthesis) band=$(BAND) $$(SYNTHESIS_VERSION))
+	$$(call stamp,$(2) tools/synth.tcl $(4) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,synthesis,$(5)) band=$(BAND) $$(SYNTHESIS_VERSION))
 
 $(1)/cringle_sm.v: $(1)/synth.stamp
-	@echo "synth: $(1), margin $$(call margin,synthesis) ns, $(THREADS) threads"
-	env TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(1) SDC=$(FUNC_SDC) RTL_FILES="$(2)" BAND=$(BAND) \
-	  STAGE_MARGIN_NS=$$(call margin,synthesis) THREADS=$(THREADS) \
+	@echo "synth: $(1), margin $$(call margin,synthesis,$(5)) ns, $(THREADS) threads"
+	env TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(1) SDC=$(4) RTL_FILES="$(2)" BAND=$(BAND) \
+	  STAGE_MARGIN_NS=$$(call margin,synthesis,$(5)) THREADS=$(THREADS) \
 	  $$(SYNTHESIZE) 2>&1 | tee $(1)/synth.log | grep -E '^synth:|FLOW-04|ERROR'
 	test -s $$@
 	@cat $(1)/cell_count.txt
@@ -82,8 +94,10 @@ SOURCE_FOLDERS := rtl tb model tests
 SOURCE_FILES := $(sort $(shell git ls-files $(SOURCE_FOLDERS) 2>/dev/null || find $(SOURCE_FOLDERS) -type f))
 SRC_1_1 := $(BUILD)/src_1_1
 SRC_1_2 := $(BUILD)/src_1_2
+SRC_2_0 := $(BUILD)/src_2_0
 RTL_1_1 := $(patsubst rtl/%,$(SRC_1_1)/rtl/%,$(RTL))
 RTL_1_2 := $(patsubst rtl/%,$(SRC_1_2)/rtl/%,$(RTL))
+RTL_2_0 := $(patsubst rtl/%,$(SRC_2_0)/rtl/%,$(RTL))
 
 # $(call release_source,folder,patches)
 define release_source
@@ -101,22 +115,26 @@ endef
 
 $(eval $(call release_source,$(SRC_1_1),eco/release_1_1.patch))
 $(eval $(call release_source,$(SRC_1_2),eco/release_1_1.patch eco/release_1_2.patch))
+$(eval $(call release_source,$(SRC_2_0),eco/release_1_1.patch eco/release_1_2.patch eco/release_2_0.patch))
 
 .PHONY: sources
-sources: $(SRC_1_1)/copied $(SRC_1_2)/copied
+sources: $(SRC_1_1)/copied $(SRC_1_2)/copied $(SRC_2_0)/copied
 
 $(RTL_1_1): $(SRC_1_1)/copied
 $(RTL_1_2): $(SRC_1_2)/copied
+$(RTL_2_0): $(SRC_2_0)/copied
 
-$(eval $(call synthesis,$(SYNTH_DIR),$(RTL),))
-$(eval $(call synthesis,$(SYNTH_1_1_DIR),$(RTL_1_1),$(SRC_1_1)/copied))
-$(eval $(call synthesis,$(SYNTH_1_2_DIR),$(RTL_1_2),$(SRC_1_2)/copied))
+$(eval $(call synthesis,$(SYNTH_DIR),$(RTL),,$(FUNC_SDC),$(MARGINS)))
+$(eval $(call synthesis,$(SYNTH_1_1_DIR),$(RTL_1_1),$(SRC_1_1)/copied,$(FUNC_SDC),$(MARGINS)))
+$(eval $(call synthesis,$(SYNTH_1_2_DIR),$(RTL_1_2),$(SRC_1_2)/copied,$(FUNC_SDC),$(MARGINS)))
+$(eval $(call synthesis,$(SYNTH_2_0_DIR),$(RTL_2_0),$(SRC_2_0)/copied,$(FUNC_90_SDC),$(MARGINS_2_0)))
 
 synth: $(NETLIST)
 
-.PHONY: synth-1.1 synth-1.2
+.PHONY: synth-1.1 synth-1.2 synth-2.0
 synth-1.1: $(NETLIST_1_1)
 synth-1.2: $(NETLIST_1_2)
+synth-2.0: $(NETLIST_2_0)
 
 # Layout stages
 # Each stage script runs from the repository's root and saves $(FLOW_DIR)/STAGE.odb.
@@ -125,62 +143,88 @@ LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_
 ROUTE_STAGES := clock_tree global_route detailed_route
 ROUTE_SHARED := $(FLOW_SCRIPTS)/route_common.tcl $(FLOW_SCRIPTS)/antenna_check.tcl scripts/check_sram_clock_order.py
 FINAL_SCRIPTS := $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/stream_gds.py
-FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) export eco views,$(FLOW_SCRIPTS)/$(stage).tcl) \
+FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) spares export eco views,$(FLOW_SCRIPTS)/$(stage).tcl) \
   $(ROUTE_SHARED) $(FINAL_SCRIPTS), $(sort $(wildcard $(FLOW_SCRIPTS)/*.tcl $(FLOW_SCRIPTS)/*.py $(FLOW_SCRIPTS)/*.csv))) \
   $(LAYOUT_HOOKS)
 
-# $(call run_layout,stage,margin row,script)
+# A layout flow is a folder with its netlist, constraints, stage table and settings.
+# Release 1.0's is FLOW_DIR; release 2.0's runs the same stage scripts in FLOW_2_0_DIR.
+FLOW_2_0_DIR := $(BUILD)/flow_2_0
+
+# Release 2.0's settings
+# Spare cells are placed after scan stitching, ahead of detailed placement.
+FLOW_2_0_SETTINGS := DETAIL_PLACE_FROM=spares
+
+# $(call run_layout,stage,margin row,script,flow folder,netlist,constraints,stage table,settings)
 define run_layout
-	@echo "flow: $(1), margin $(call margin,$(2)) ns, $(THREADS) threads"
-	env FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) \
-	  STAGE=$(1) STAGE_MARGIN_NS=$(call margin,$(2)) THREADS=$(THREADS) \
-	  $(call LAYOUT_RUN,$(3)) > $(FLOW_DIR)/$(1).log 2>&1 \
-	  || { tail -n 30 $(FLOW_DIR)/$(1).log; echo "flow: $(1) failed, see $(FLOW_DIR)/$(1).log"; exit 1; }
-	@grep -E '^$(1): ' $(FLOW_DIR)/$(1).log || true
+	@echo "flow: $(4) $(1), margin $(call margin,$(2),$(7)) ns, $(THREADS) threads"
+	env FLOW_DIR=$(4) TECH_DIR=$(TECH_DIR) NETLIST=$(5) SDC=$(6) $(8) \
+	  STAGE=$(1) STAGE_MARGIN_NS=$(call margin,$(2),$(7)) THREADS=$(THREADS) \
+	  $(call LAYOUT_RUN,$(3)) > $(4)/$(1).log 2>&1 \
+	  || { tail -n 30 $(4)/$(1).log; echo "flow: $(1) failed, see $(4)/$(1).log"; exit 1; }
+	@grep -E '^$(1): ' $(4)/$(1).log || true
 endef
 
-# $(call layout_stage,stage,previous output,margin row)
+# $(call layout_stage,stage,previous output,margin row,flow folder,netlist,constraints,stage table,settings)
 define layout_stage
-$(FLOW_DIR)/$(1).stamp: $(2) FORCE
-	$$(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SHARED) $(2) $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,$(3)) $$(LAYOUT_VERSION))
+$(4)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SHARED) $(2) $(6) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,$(3),$(7)) $(8) $$(LAYOUT_VERSION))
 
-$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
-	$$(call run_layout,$(1),$(3),$(FLOW_SCRIPTS)/$(1).tcl)
+$(4)/$(1).odb: $(4)/$(1).stamp
+	$$(call run_layout,$(1),$(3),$(FLOW_SCRIPTS)/$(1).tcl,$(4),$(5),$(6),$(7),$(8))
 	test -s $$@
 endef
 
-$(eval $(call layout_stage,floorplan,$(NETLIST),placement))
-$(eval $(call layout_stage,power_grid,$(FLOW_DIR)/floorplan.odb,placement))
-$(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/power_grid.odb,placement))
-$(eval $(call layout_stage,global_place,$(FLOW_DIR)/scan_swap.odb,placement))
-$(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb,placement))
-$(eval $(call layout_stage,detail_place,$(FLOW_DIR)/scan_stitch.odb,placement))
+$(eval $(call layout_stage,floorplan,$(NETLIST),placement,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
+$(eval $(call layout_stage,power_grid,$(FLOW_DIR)/floorplan.odb,placement,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
+$(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/power_grid.odb,placement,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
+$(eval $(call layout_stage,global_place,$(FLOW_DIR)/scan_swap.odb,placement,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb,placement,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
+$(eval $(call layout_stage,detail_place,$(FLOW_DIR)/scan_stitch.odb,placement,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
+
+$(eval $(call layout_stage,floorplan,$(NETLIST_2_0),placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call layout_stage,power_grid,$(FLOW_2_0_DIR)/floorplan.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call layout_stage,scan_swap,$(FLOW_2_0_DIR)/power_grid.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call layout_stage,global_place,$(FLOW_2_0_DIR)/scan_swap.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_2_0_DIR)/global_place.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call layout_stage,spares,$(FLOW_2_0_DIR)/scan_stitch.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call layout_stage,detail_place,$(FLOW_2_0_DIR)/spares.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
 
 place: $(FLOW_DIR)/detail_place.odb
 
+.PHONY: place-2.0 route-2.0 eco-2.0 final-2.0
+place-2.0: $(FLOW_2_0_DIR)/detail_place.odb
+
 # Clock tree and routing stages
 # These time both corners, and each checks the SRAM clock order on its own report.
-# $(call route_stage,stage,previous stage,margin row)
+# $(call route_stage,stage,previous stage,margin row,flow folder,netlist,constraints,stage table,settings)
 define route_stage
-$(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).odb FORCE
-	$$(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SHARED) $(ROUTE_SHARED) $(FLOW_DIR)/$(2).odb $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,$(3)) $$(LAYOUT_VERSION))
+$(4)/$(1).stamp: $(4)/$(2).odb FORCE
+	$$(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SHARED) $(ROUTE_SHARED) $(4)/$(2).odb $(6) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,$(3),$(7)) $(8) $$(LAYOUT_VERSION))
 
-$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
-	$$(call run_layout,$(1),$(3),$(FLOW_SCRIPTS)/$(1).tcl)
-	python3 scripts/check_sram_clock_order.py $(FLOW_DIR)/reports/$(1)_sram_clock.rpt
+$(4)/$(1).odb: $(4)/$(1).stamp
+	$$(call run_layout,$(1),$(3),$(FLOW_SCRIPTS)/$(1).tcl,$(4),$(5),$(6),$(7),$(8))
+	python3 scripts/check_sram_clock_order.py $(4)/reports/$(1)_sram_clock.rpt
 	test -s $$@
 endef
 
-$(eval $(call route_stage,clock_tree,detail_place,clock_tree))
-$(eval $(call route_stage,global_route,clock_tree,global_route))
-$(eval $(call route_stage,detailed_route,global_route,detailed_route))
+$(eval $(call route_stage,clock_tree,detail_place,clock_tree,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
+$(eval $(call route_stage,global_route,clock_tree,global_route,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
+$(eval $(call route_stage,detailed_route,global_route,detailed_route,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
+
+$(eval $(call route_stage,clock_tree,detail_place,clock_tree,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call route_stage,global_route,clock_tree,global_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call route_stage,detailed_route,global_route,detailed_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
 
 route: $(FLOW_DIR)/detailed_route.odb
+route-2.0: $(FLOW_2_0_DIR)/detailed_route.odb
 
 # Routed-timing ECO, run only when the routed layout misses timing or a limit
-$(eval $(call route_stage,eco,detailed_route,detailed_route))
+$(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
+$(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
 
 eco: $(FLOW_DIR)/eco.odb
+eco-2.0: $(FLOW_2_0_DIR)/eco.odb
 
 # Final layout: database, DEF, netlist, SPEF for each corner, GDS and picture
 # FINAL_FROM is the stage that it takes: detailed_route, or eco after an ECO.
@@ -193,12 +237,28 @@ $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/$(FINAL_FROM).odb FORCE
 
 $(FLOW_DIR)/final.def: export FINAL_STAGE = $(FINAL_FROM)
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.stamp
-	$(call run_layout,final,signoff,$(FLOW_SCRIPTS)/final.tcl)
+	$(call run_layout,final,signoff,$(FLOW_SCRIPTS)/final.tcl,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),)
 	python3 scripts/check_sram_clock_order.py $(FLOW_DIR)/reports/final_sram_clock.rpt
 	for file in $(FINAL_FILES); do test -s $$file || { echo "final: $$file is missing"; exit 1; }; done
 	test -s $@
 
 final: $(FLOW_DIR)/final.def
+
+# Release 2.0's final layout, from its routed layout or its ECO
+FINAL_2_0_FROM ?= eco
+FINAL_2_0_FILES := $(addprefix $(FLOW_2_0_DIR)/,final.odb final.gds cringle_sm_final.v \
+  final_slow.spef final_typical.spef final_fast.spef reports/final.png)
+
+$(FLOW_2_0_DIR)/final.stamp: $(FLOW_2_0_DIR)/$(FINAL_2_0_FROM).odb FORCE
+	$(call stamp,$(FINAL_SCRIPTS) $(FLOW_SHARED) $(ROUTE_SHARED) $(FLOW_2_0_DIR)/$(FINAL_2_0_FROM).odb $(FUNC_90_SDC) $(SDC_HELPER) $(TECH_FILES),from=$(FINAL_2_0_FROM) $(FLOW_2_0_SETTINGS) $(LAYOUT_VERSION))
+
+$(FLOW_2_0_DIR)/final.def: $(FLOW_2_0_DIR)/final.stamp
+	$(call run_layout,final,signoff,$(FLOW_SCRIPTS)/final.tcl,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),FINAL_STAGE=$(FINAL_2_0_FROM) $(FLOW_2_0_SETTINGS))
+	python3 scripts/check_sram_clock_order.py $(FLOW_2_0_DIR)/reports/final_sram_clock.rpt
+	for file in $(FINAL_2_0_FILES); do test -s $$file || { echo "final: $$file is missing"; exit 1; }; done
+	test -s $@
+
+final-2.0: $(FLOW_2_0_DIR)/final.def
 
 # Release 1.1 engineering change
 # The change starts from release 1.0's final layout. The registers whose next state
@@ -341,9 +401,15 @@ masks: $(ECO_1_2_DIR)/final.def $(ECO_1_1_DIR)/final.def
 	@grep -q '^compare_gds_layers: .*layers differ' $(ECO_1_2_DIR)/reports/masks.rpt
 
 # Release
-# The release whose views are built and signed off: 1.2 by default, or an earlier one
-# (make signoff RELEASE=1.1, RELEASE=1.0)
-RELEASE ?= 1.2
+# The release whose views are built and signed off: 2.0, the 90 MHz grade, by default,
+# or one of the 75 MHz releases (make signoff RELEASE=1.2, RELEASE=1.1, RELEASE=1.0).
+# A 1.x release's layout descends from release 1.0's flow, whose stages its own checks
+# read; release 2.0's from its own flow.
+RELEASE ?= 2.0
+RELEASE_FLOW_DIR := $(FLOW_DIR)
+RELEASE_SYNTH_DIR := $(SYNTH_DIR)
+RELEASE_MARGINS := $(MARGINS)
+RELEASE_FUNC_SDC := $(FUNC_SDC)
 ifeq ($(RELEASE),1.0)
 RELEASE_DIR := $(FLOW_DIR)
 RELEASE_CONFIG := signoff/cringle_sm.toml
@@ -361,8 +427,18 @@ RELEASE_CONFIG := signoff/cringle_sm_1_2.toml
 RELEASE_RTL := $(SRC_1_2)/rtl
 RELEASE_NETLIST := $(NETLIST_1_2)
 PREVIOUS_RELEASE := 1.1
+else ifeq ($(RELEASE),2.0)
+RELEASE_DIR := $(FLOW_2_0_DIR)
+RELEASE_CONFIG := signoff/cringle_sm_90.toml
+RELEASE_RTL := $(SRC_2_0)/rtl
+RELEASE_NETLIST := $(NETLIST_2_0)
+PREVIOUS_RELEASE := 1.2
+RELEASE_FLOW_DIR := $(FLOW_2_0_DIR)
+RELEASE_SYNTH_DIR := $(SYNTH_2_0_DIR)
+RELEASE_MARGINS := $(MARGINS_2_0)
+RELEASE_FUNC_SDC := $(FUNC_90_SDC)
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 2.0, 1.2, 1.1 or 1.0)
 endif
 VIEWS_DIR := $(BUILD)/views_$(subst .,_,$(RELEASE))
 
@@ -380,16 +456,16 @@ define run_view
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: $(1)"
 	env FLOW_DIR=$(RELEASE_DIR) TECH_DIR=$(TECH_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) \
-	  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) STAGE_MARGIN_NS=$(call margin,signoff) THREADS=$(THREADS) \
+	  FUNC_SDC=$(RELEASE_FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) STAGE_MARGIN_NS=$(call margin,signoff) THREADS=$(THREADS) \
 	  $(call LAYOUT_RUN,$(FLOW_SCRIPTS)/views.tcl) > $(VIEWS_DIR)/views_$(1).log 2>&1 \
 	  || { tail -n 30 $(VIEWS_DIR)/views_$(1).log; echo "views: $(1) failed, see $(VIEWS_DIR)/views_$(1).log"; exit 1; }
 endef
 
-$(VIEWS_DIR)/cringle_sm_%.lib: $(RELEASE_DIR)/final.def $(FLOW_SCRIPTS)/views.tcl $(FUNC_SDC)
+$(VIEWS_DIR)/cringle_sm_%.lib: $(RELEASE_DIR)/final.def $(FLOW_SCRIPTS)/views.tcl $(RELEASE_FUNC_SDC)
 	$(call run_view,$*)
 	test -s $@
 
-$(VIEWS_DIR)/cringle_sm_%.sdc: $(RELEASE_DIR)/final.def $(FLOW_SCRIPTS)/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS_DIR)/cringle_sm_%.sdc: $(RELEASE_DIR)/final.def $(FLOW_SCRIPTS)/views.tcl $(RELEASE_FUNC_SDC) $(SHIFT_SDC)
 	$(call run_view,$*)
 	test -s $@
 
@@ -425,36 +501,43 @@ views: $(VIEW_FILES) $(VIEWS_DIR)/views_readback.rpt
 
 # Placed layout and stitched netlist for CI
 # The export reads the constraints as sign-off does, with no margin and the test
-# inputs held, and lists unconstrained endpoints.
-PLACED_DEF := $(FLOW_DIR)/cringle_sm_placed.def
-STITCHED_NETLIST := $(FLOW_DIR)/cringle_sm_stitched.v
-CI_LOGS := $(foreach stage,floorplan power_grid scan_swap global_place scan_stitch export,$(FLOW_DIR)/$(stage).log)
+# inputs held, and lists unconstrained endpoints. CI takes release 2.0's flow up to
+# its spare cells; release 1.0's export stays for its own checks.
+# $(call export_stage,flow folder,last stage,netlist,constraints,stage table,settings)
+define export_stage
+$(1)/export.stamp: $(1)/$(2).odb FORCE
+	$$(call stamp,$(FLOW_SCRIPTS)/export.tcl $(FLOW_SHARED) $(1)/$(2).odb $(4) $(SDC_HELPER) $(TECH_FILES),$(if $(filter-out scan_stitch,$(2)),from=$(2) $(6)) $$(LAYOUT_VERSION))
 
-$(FLOW_DIR)/export.stamp: $(FLOW_DIR)/scan_stitch.odb FORCE
-	$(call stamp,$(FLOW_SCRIPTS)/export.tcl $(FLOW_SHARED) $(FLOW_DIR)/scan_stitch.odb $(FUNC_SDC) $(SDC_HELPER) $(TECH_FILES),$(LAYOUT_VERSION))
+$(1)/cringle_sm_placed.def: $(1)/export.stamp
+	$$(call run_layout,export,signoff,$(FLOW_SCRIPTS)/export.tcl,$(1),$(3),$(4),$(5),EXPORT_STAGE=$(2) $(6))
+	test -s $$@
+	test -s $(1)/cringle_sm_stitched.v
+endef
 
-$(PLACED_DEF): $(FLOW_DIR)/export.stamp
-	$(call run_layout,export,signoff,$(FLOW_SCRIPTS)/export.tcl)
-	test -s $@
-	test -s $(STITCHED_NETLIST)
+$(eval $(call export_stage,$(FLOW_DIR),scan_stitch,$(NETLIST),$(FUNC_SDC),$(MARGINS),))
+$(eval $(call export_stage,$(FLOW_2_0_DIR),spares,$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+
+PLACED_DEF := $(FLOW_2_0_DIR)/cringle_sm_placed.def
+STITCHED_NETLIST := $(FLOW_2_0_DIR)/cringle_sm_stitched.v
+CI_LOGS := $(foreach stage,floorplan power_grid scan_swap global_place scan_stitch spares export,$(FLOW_2_0_DIR)/$(stage).log)
 
 ci-flow: $(PLACED_DEF)
 
 ci-flow-log: $(PLACED_DEF)
-	$(FLOW_LOG_CHECK) --report $(FLOW_DIR)/reports/export_check_setup.rpt --final $(FLOW_DIR)/export.log $(CI_LOGS)
+	$(FLOW_LOG_CHECK) --report $(FLOW_2_0_DIR)/reports/export_check_setup.rpt --final $(FLOW_2_0_DIR)/export.log $(CI_LOGS)
 
 ci-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --self-test
+	python3 scripts/check_floorplan.py --self-test --def $(PLACED_DEF) --netlist $(NETLIST_2_0)
 
-# Equivalence of the stitched netlist with the RTL
-equivalence: $(PLACED_DEF) $(NETLIST)
-	$(EQUIVALENCE_RUN) --netlist $(STITCHED_NETLIST) --stages $(SYNTH_DIR)/stages \
+# Equivalence of release 2.0's stitched netlist with its RTL
+equivalence: $(PLACED_DEF) $(NETLIST_2_0)
+	$(EQUIVALENCE_RUN) --netlist $(STITCHED_NETLIST) --stages $(SYNTH_2_0_DIR)/stages \
 	  --tech $(TECH_DIR) --out $(EQUIVALENCE_DIR) --threads $(THREADS) $(if $(BAND),--band $(BAND)) \
-	  $(RTL)
+	  $(RTL_2_0)
 
-# Early sign-off on the placed layout, which is release 1.0's
+# Early sign-off on release 2.0's placed layout
 early: $(PLACED_DEF)
-	signoff run signoff/cringle_sm.toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
+	signoff run signoff/cringle_sm_90.toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # Continuous integration
 ci:
@@ -469,7 +552,7 @@ FORCE:
 # Both rerun with bad inputs made on the fly (--self-test), which must fail.
 CHECKS_DIR := $(BUILD)/own_checks
 SCAN_NETLIST ?= $(STITCHED_NETLIST)
-SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
+SCAN_REPORT ?= $(FLOW_2_0_DIR)/reports/scan_chains.rpt
 SIMULATE_TEMPLATE = $(call SIMULATE,{files},{top})
 
 .PHONY: scan-check x-check
@@ -480,9 +563,9 @@ scan-check: $(PLACED_DEF)
 
 # The netlist is simulated against the RTL of its own release.
 X_NETLIST ?= $(STITCHED_NETLIST)
-X_RTL ?= rtl
+X_RTL ?= $(SRC_2_0)/rtl
 
-x-check: $(PLACED_DEF)
+x-check: $(PLACED_DEF) $(RTL_2_0)
 	python3 scripts/reset_x_check.py --netlist $(X_NETLIST) --rtl $(X_RTL) \
 	  --simulate '$(SIMULATE_TEMPLATE)' --out $(CHECKS_DIR)/xprop --self-test
 
@@ -496,6 +579,9 @@ OWN_CHECKS += start-check spare-coverage
 endif
 ifeq ($(RELEASE),1.2)
 OWN_CHECKS += start-check start-check-1.1 clock-sink-shift spare-reach-left masks
+endif
+ifeq ($(RELEASE),2.0)
+OWN_CHECKS += start-check start-check-1.1 start-check-1.2 spare-coverage-2.0 rtl-equivalence compare-views
 endif
 
 .PHONY: signoff signoff-run scan-check-final x-check-final $(OWN_CHECKS)
@@ -512,7 +598,7 @@ signoff-run: $(RELEASE_DIR)/final.def $(RELEASE_NETLIST) sources
 
 scan-check-final: $(RELEASE_DIR)/final.def
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(RELEASE_DIR)/cringle_sm_final.v \
-	  $(if $(filter 1.2,$(RELEASE)),SCAN_REPORT=$(ECO_1_2_DIR)/reports/scan_chains.rpt)
+	  SCAN_REPORT=$(if $(filter 1.2,$(RELEASE)),$(ECO_1_2_DIR),$(RELEASE_FLOW_DIR))/reports/scan_chains.rpt
 
 x-check-final: $(RELEASE_DIR)/final.def
 	$(MAKE) --no-print-directory x-check X_NETLIST=$(RELEASE_DIR)/cringle_sm_final.v \
@@ -522,7 +608,7 @@ x-check-final: $(RELEASE_DIR)/final.def
 # Sign-off extracts with OpenRCX in OpenROAD, which reads the kit's rules as the
 # layout tool's own extraction does not, so the fit and the correlation take
 # OpenRCX's extraction of the final DEF.
-RC_DIR := $(BUILD)/rc_correlation
+RC_DIR := $(BUILD)/rc_correlation$(if $(filter 2.0,$(RELEASE)),_2_0)
 RC_RULES_slow := max
 RC_RULES_fast := min
 RC_CORNERS := slow fast
@@ -532,7 +618,7 @@ RC_EXTRACTION := $(foreach corner,$(RC_CORNERS),$(RC_DIR)/extracted_$(corner).sp
 .PHONY: rc-extract rc-correlation rc-fit stage-margins layout-figures
 OWN_CHECKS += rc-correlation stage-margins layout-figures
 
-$(RC_DIR)/extracted_%.spef: $(FLOW_DIR)/final.def scripts/extract_for_fit.tcl
+$(RC_DIR)/extracted_%.spef: $(RELEASE_FLOW_DIR)/final.def scripts/extract_for_fit.tcl
 	@mkdir -p $(@D)
 	env TECH_DIR=$(TECH_DIR) LAYOUT_DEF=$< EXTRACT_SPEF=$@ \
 	  EXTRACT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(RC_RULES_$*).calibre \
@@ -540,7 +626,7 @@ $(RC_DIR)/extracted_%.spef: $(FLOW_DIR)/final.def scripts/extract_for_fit.tcl
 	  || { tail -n 20 $(RC_DIR)/extract_$*.log; exit 1; }
 	test -s $@
 
-$(RC_DIR)/extracted_layers_%.csv: $(FLOW_DIR)/final.def scripts/extract_for_fit.tcl
+$(RC_DIR)/extracted_layers_%.csv: $(RELEASE_FLOW_DIR)/final.def scripts/extract_for_fit.tcl
 	@mkdir -p $(@D)
 	env TECH_DIR=$(TECH_DIR) LAYOUT_DEF=$< EXTRACT_LAYERS=$@ \
 	  EXTRACT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(RC_RULES_$*).calibre \
@@ -553,7 +639,7 @@ rc-extract: $(RC_EXTRACTION)
 
 # $(call correlation_run,stage)
 define correlation_run
-	env FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) SDC=$(FUNC_SDC) STAGE_MARGIN_NS=$(call margin,signoff) \
+	env FLOW_DIR=$(RELEASE_FLOW_DIR) TECH_DIR=$(TECH_DIR) SDC=$(RELEASE_FUNC_SDC) STAGE_MARGIN_NS=$(call margin,signoff,$(RELEASE_MARGINS)) \
 	  CORRELATION_STAGE=$(1) CORRELATION_DIR=$(RC_DIR) CORRELATION_ENDPOINTS=$(RC_DIR)/global_route_endpoint_slack.csv \
 	  EXTRACTED_SPEF_SLOW=$(RC_DIR)/extracted_slow.spef EXTRACTED_SPEF_FAST=$(RC_DIR)/extracted_fast.spef \
 	  $(call LAYOUT_RUN,scripts/correlation_report.tcl) > $(RC_DIR)/correlation_$(1).log 2>&1 \
@@ -561,12 +647,12 @@ define correlation_run
 	@grep '^correlation_report:' $(RC_DIR)/correlation_$(1).log
 endef
 
-$(RC_DIR)/global_route_endpoint_slack.csv: $(FLOW_DIR)/global_route.odb $(TECH_DIR)/setup.tcl scripts/correlation_report.tcl $(FUNC_SDC)
+$(RC_DIR)/global_route_endpoint_slack.csv: $(RELEASE_FLOW_DIR)/global_route.odb $(TECH_DIR)/setup.tcl scripts/correlation_report.tcl $(RELEASE_FUNC_SDC)
 	@mkdir -p $(@D)
 	$(call correlation_run,global_route)
 	test -s $@
 
-$(RC_DIR)/final_endpoint_slack.csv: $(RC_DIR)/global_route_endpoint_slack.csv $(FLOW_DIR)/final.def $(RC_EXTRACTION)
+$(RC_DIR)/final_endpoint_slack.csv: $(RC_DIR)/global_route_endpoint_slack.csv $(RELEASE_FLOW_DIR)/final.def $(RC_EXTRACTION)
 	$(call correlation_run,final)
 	test -s $@
 
@@ -577,16 +663,16 @@ rc-correlation: $(RC_DIR)/final_endpoint_slack.csv
 
 # Refit tech/rc_fitted.csv on the current layout; make tech then writes rc.tcl from it
 rc-fit: $(RC_DIR)/global_route_endpoint_slack.csv $(RC_EXTRACTION)
-	python3 tech/fit_rc.py --layout $(FLOW_DIR)/final.def --extraction $(RC_DIR) \
+	python3 tech/fit_rc.py --layout $(RELEASE_FLOW_DIR)/final.def --extraction $(RC_DIR) \
 	  --estimate $(RC_DIR)/global_route_estimate_nets.csv --out tech/rc_fitted.csv
 
 # Stage margins and layout figures of the run
-stage-margins: $(FLOW_DIR)/final.def
-	python3 scripts/check_stage_margins.py --self-test --margins $(MARGINS) --sdc $(FUNC_SDC) \
-	  --synthesis $(SYNTH_DIR) --reports $(FLOW_DIR)/reports
+stage-margins: $(RELEASE_FLOW_DIR)/final.def
+	python3 scripts/check_stage_margins.py --self-test --margins $(RELEASE_MARGINS) --sdc $(RELEASE_FUNC_SDC) \
+	  --synthesis $(RELEASE_SYNTH_DIR) --reports $(RELEASE_FLOW_DIR)/reports
 
-layout-figures: $(FLOW_DIR)/final.def
-	python3 scripts/report_layout_figures.py --self-test --reports $(FLOW_DIR)/reports
+layout-figures: $(RELEASE_FLOW_DIR)/final.def
+	python3 scripts/report_layout_figures.py --self-test --reports $(RELEASE_FLOW_DIR)/reports
 
 # Small picture of the final layout for the README, committed as runs/layout.png
 .PHONY: layout-picture
@@ -616,3 +702,62 @@ PROOFS_DIR := $(BUILD)/proofs
 
 mutant-proofs:
 	python3 scripts/mutant_proofs.py --out $(PROOFS_DIR)
+
+# Release 2.0 checks
+# The earlier releases' layouts rebuilt to their digests, the spare cells' reach on
+# release 2.0's layout, and release 2.0's RTL against release 1.2's.
+.PHONY: start-check-1.2 spare-coverage-2.0 timing-classes
+
+start-check-1.2: $(ECO_1_2_DIR)/final.def $(NETLIST_1_2)
+	sha256sum -c runs/release_1_2.sha256
+
+spare-coverage-2.0: $(FLOW_2_0_DIR)/final.def $(SPARE_REACH)
+	python3 scripts/spare_coverage.py --self-test --def $(FLOW_2_0_DIR)/final.def --reach $(SPARE_REACH) \
+	  --report $(FLOW_2_0_DIR)/reports/spare_coverage.rpt
+
+# Worst slack of each path class at every stage, with release 2.0's constraints
+# CLASSES_OF=1.2 times release 1.2's netlist, release 1.0's flow stages that its layout
+# descends from and its own final layout, with release 1.x's stage table; CLASSES_OF=2.0
+# times release 2.0's.
+CLASSES_OF ?= 2.0
+ifeq ($(CLASSES_OF),1.2)
+CLASSES_NETLIST := $(NETLIST_1_2)
+CLASSES_FLOW := $(FLOW_DIR)
+CLASSES_FINAL := $(ECO_1_2_DIR)
+CLASSES_MARGINS := $(MARGINS)
+else
+CLASSES_NETLIST := $(NETLIST_2_0)
+CLASSES_FLOW := $(FLOW_2_0_DIR)
+CLASSES_FINAL := $(FLOW_2_0_DIR)
+CLASSES_MARGINS := $(MARGINS_2_0)
+endif
+CLASSES_DIR := $(BUILD)/timing_classes_$(subst .,_,$(CLASSES_OF))
+
+CLASS_STAGES := synthesis placement clock_tree global_route detailed_route final
+
+# $(call time_classes,mode,constraints,stage,margin row,wires,clocks,inputs)
+define time_classes
+	env FLOW_DIR=$(CLASSES_DIR) TECH_DIR=$(TECH_DIR) SDC=$(2) STAGE_MARGIN_NS=$(call margin,$(4),$(CLASSES_MARGINS)) \
+	  CLASS_MODE=$(1) CLASS_STAGE=$(3) CLASS_PARASITICS=$(5) CLASS_CLOCKS=$(6) CLASS_REPORT=$(CLASSES_DIR)/$(1)_$(3).csv $(7) \
+	  $(call LAYOUT_RUN,scripts/timing_classes.tcl) > $(CLASSES_DIR)/$(1)_$(3).log 2>&1 \
+	  || { tail -n 20 $(CLASSES_DIR)/$(1)_$(3).log; echo "timing-classes: $(1) $(3) failed"; exit 1; }
+endef
+
+# $(call time_stages,mode,constraints)
+define time_stages
+	$(call time_classes,$(1),$(2),synthesis,synthesis,none,ideal,CLASS_UNSTITCHED=1 CLASS_NETLIST=$(CLASSES_NETLIST))
+	$(call time_classes,$(1),$(2),placement,placement,placement,ideal,CLASS_DB=$(CLASSES_FLOW)/detail_place.odb)
+	$(call time_classes,$(1),$(2),clock_tree,clock_tree,placement,propagated,CLASS_DB=$(CLASSES_FLOW)/clock_tree.odb)
+	$(call time_classes,$(1),$(2),global_route,global_route,global_route,propagated,CLASS_DB=$(CLASSES_FLOW)/global_route.odb)
+	$(call time_classes,$(1),$(2),detailed_route,detailed_route,spef,propagated,CLASS_DB=$(CLASSES_FLOW)/detailed_route.odb \
+	  CLASS_SPEF_SLOW=$(CLASSES_FLOW)/detailed_route_slow.spef CLASS_SPEF_FAST=$(CLASSES_FLOW)/detailed_route_fast.spef)
+	$(call time_classes,$(1),$(2),final,signoff,spef,propagated,CLASS_DB=$(CLASSES_FINAL)/final.odb \
+	  CLASS_SPEF_SLOW=$(CLASSES_FINAL)/final_slow.spef CLASS_SPEF_FAST=$(CLASSES_FINAL)/final_fast.spef)
+	python3 scripts/timing_classes_table.py --self-test --mode $(1) --out $(CLASSES_DIR)/classes_$(1).rpt \
+	  $(foreach stage,$(CLASS_STAGES),$(CLASSES_DIR)/$(1)_$(stage).csv)
+endef
+
+timing-classes: $(CLASSES_NETLIST) $(CLASSES_FLOW)/detailed_route.odb $(CLASSES_FINAL)/final.def scripts/timing_classes.tcl
+	@mkdir -p $(CLASSES_DIR)
+	$(call time_stages,func,$(FUNC_90_SDC))
+	$(call time_stages,shift,$(SHIFT_SDC))

@@ -1,7 +1,13 @@
 # Detailed placement
 
 source flow/common.tcl
-read_stage scan_stitch
+
+# Take the stitched placement, or the stage that placed spare cells after it
+set source_stage scan_stitch
+if {[info exists ::env(DETAIL_PLACE_FROM)] && $::env(DETAIL_PLACE_FROM) ne ""} {
+  set source_stage $::env(DETAIL_PLACE_FROM)
+}
+read_stage $source_stage
 require_legal_macros
 require_supplies
 

@@ -1,12 +1,4 @@
-# Cringle-SM sign-off settings shared by the engineering changes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cringle_sm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cringle_sm_shift.sdc"]
+# Cringle-SM sign-off settings shared by the engineering changes and the 90 MHz grade
 
 # Run-time copies: antenna gate area on the inputs, and a 0.15 ns slew limit on every
 # input in place of the view's 0.04 ns, which no cell can drive

@@ -7,6 +7,15 @@ include = ["signoff/cringle_sm.limits.toml", "signoff/cringle_sm.common.toml"]
 design = "design_1_1.json"
 patience = 3
 
+# Modes, with release 1.x's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/cringle_sm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cringle_sm_shift.sdc"]
+
 [files]
 synth = "build/synth_1_1/cringle_sm.v"
 def = "build/eco_1_1/final.def"

@@ -8,6 +8,15 @@ include = ["signoff/cringle_sm.limits.toml", "signoff/cringle_sm.common.toml"]
 design = "design_1_2.json"
 patience = 3
 
+# Modes, with release 1.x's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/cringle_sm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cringle_sm_shift.sdc"]
+
 [files]
 synth = "build/synth_1_2/cringle_sm.v"
 def = "build/eco_1_2/final.def"

@@ -1,0 +1,48 @@
+# Cringle-SM sign-off configuration, release 2.0 (the 90 MHz grade)
+# Release 2.0 is a new layout of release 1.2's function at core_clk 11.111 ns. Its RTL
+# and bench are release 1.2's with eco/release_2_0.patch applied, in build/src_2_0;
+# the patch changes logic only, so the bench is release 1.2's as released.
+
+include = ["signoff/cringle_sm_90.limits.toml", "signoff/cringle_sm.common.toml"]
+design = "design_2_0.json"
+patience = 3
+
+# Modes, with release 2.0's functional constraints; scan shift is release 1.x's
+[[mode]]
+name = "func"
+sdc = ["constraints/cringle_sm_90_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cringle_sm_shift.sdc"]
+
+[files]
+synth = "build/synth_2_0/cringle_sm.v"
+def = "build/flow_2_0/final.def"
+gds = "build/flow_2_0/final.gds"
+
+# Release 1.2's abstract, held against its final layout
+[frozen]
+start = "build/eco_1_2/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.0 takes release 1.2's place in the chip, so its outline, pins and pin order are release 1.2's; cells, wires and the base layers are new"
+
+# Crossings between core_clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge", "u_ring.core_ready", "u_ring.status"]
+stages = 3
+reason = "handshake request and acknowledge, the core's reset state and the sticky status flags: levels held for many periods of the receiving clock, each through a three-flop bit_synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held", "u_ring.held_clear_status"]
+reason = "held and held_clear_status stay unchanged while the request or its synchronized acknowledge is high (held_clear_status falls with the request), and the core loads them only in the first cycle of the synchronized request, three core cycles after the first synchronizer stage saw the request; held by the register ring's assertions in every testbench run"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+stages = 3
+reason = "asserted asynchronously and released through a three-stage reset_synchronizer in its own clock domain"
