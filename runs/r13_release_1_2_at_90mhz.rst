@@ -8,7 +8,7 @@ constraints (``constraints/cringle_sm_90_func.sdc``, ``core_clk`` 11.111 ns)
 at 11.111 ns less each stage's release 1.x margin, in both modes, setup at ss
 and hold at ff. The figures come from ``make timing-classes CLASSES_OF=1.2``
 (``scripts/timing_classes.tcl``, one layout session a stage, and
-``scripts/timing_classes_table.py``) at commit of this record, on the
+``scripts/timing_classes_table.py``) at commit ``545c328``, on the
 layouts rebuilt to the digests of ``runs/release_1_0.sha256`` and
 ``runs/release_1_2.sha256``. They are the work list of release 2.0: the RTL
 threshold of each class is its worst figure at any stage, in the last
