@@ -22,6 +22,9 @@ SIMULATOR_VERSION = $(shell $(SIMULATOR) --version)
 
 # Equivalence of a netlist with the RTL
 EQUIVALENCE_RUN = python3 tools/eqcheck.py
+
+# Equivalence of two RTL releases, through a netlist of the new one proved against both
+RTL_EQUIVALENCE_RUN = python3 tools/rtl_equivalence.py
 EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE_TOOL) --version)
 
 # Flow log check: unconstrained endpoints and constraints that match nothing
