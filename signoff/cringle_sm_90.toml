@@ -21,6 +21,26 @@ synth = "build/synth_2_0/cringle_sm.v"
 def = "build/flow_2_0/final.def"
 gds = "build/flow_2_0/final.gds"
 
+# Benches beyond the locked one
+# The locked bench's handshake and reset runs again at core periods that do not divide
+# the ring's 100 ns, so that the ring edges walk through the core period in both
+# directions, and a bench of phases that places ring edges anywhere in the core period
+# and checks each window of the specification.
+[[extra_bench]]
+top = "cringle_sm_tb"
+files = ["build/src_2_0/tb/cringle_sm_bench_pkg.sv", "build/src_2_0/tb/cringle_sm_tb.sv"]
+plusargs = [
+  "+test=config +period_ns=11.05",
+  "+test=resets +period_ns=11.05",
+  "+test=config +period_ns=11.17",
+  "+test=resets +period_ns=11.17",
+]
+
+[[extra_bench]]
+top = "ring_phase_tb"
+files = ["tests/bench/ring_phase_tb.sv"]
+plusargs = ["+window=all", "+window=all +period_ns=11.05"]
+
 # Release 1.2's abstract, held against its final layout
 [frozen]
 start = "build/eco_1_2/final.def"
