@@ -524,7 +524,8 @@ CI_LOGS := $(foreach stage,floorplan power_grid scan_swap global_place scan_stit
 ci-flow: $(PLACED_DEF)
 
 ci-flow-log: $(PLACED_DEF)
-	$(FLOW_LOG_CHECK) --report $(FLOW_2_0_DIR)/reports/export_check_setup.rpt --final $(FLOW_2_0_DIR)/export.log $(CI_LOGS)
+	$(FLOW_LOG_CHECK) --report $(FLOW_2_0_DIR)/reports/export_check_setup.rpt --final $(FLOW_2_0_DIR)/export.log \
+	  --spares spare_ $(CI_LOGS)
 
 ci-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --self-test --def $(PLACED_DEF) --netlist $(NETLIST_2_0)
@@ -761,3 +762,35 @@ timing-classes: $(CLASSES_NETLIST) $(CLASSES_FLOW)/detailed_route.odb $(CLASSES_
 	@mkdir -p $(CLASSES_DIR)
 	$(call time_stages,func,$(FUNC_90_SDC))
 	$(call time_stages,shift,$(SHIFT_SDC))
+
+# Equivalence of two RTL releases
+# The new RTL is synthesized as release 2.0 is, and that netlist is proved equal to the
+# old RTL and to the new one, register by register. The old RTL is synthesized the same
+# way for its register record, which must match the new one bit by bit and by name.
+RTL_OLD_DIR ?= $(SRC_1_2)/rtl
+RTL_NEW_DIR ?= $(SRC_2_0)/rtl
+RTL_EQUIVALENCE_SDC ?= $(FUNC_90_SDC)
+RTL_EQUIVALENCE_MARGINS ?= $(MARGINS_2_0)
+RTL_EQUIVALENCE_DIR ?= $(BUILD)/rtl_equivalence
+
+# $(call rtl_synthesis,RTL folder,output folder)
+define rtl_synthesis
+	test -n "$$(ls $(1)/*.sv)"
+	rm -rf $(2) && mkdir -p $(2)
+	env TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(2) SDC=$(RTL_EQUIVALENCE_SDC) RTL_FILES="$$(ls $(1)/*.sv)" BAND=$(BAND) \
+	  STAGE_MARGIN_NS=$(call margin,synthesis,$(RTL_EQUIVALENCE_MARGINS)) THREADS=$(THREADS) \
+	  $(SYNTHESIZE) 2>&1 | tee $(2)/synth.log | grep -E '^synth:|FLOW-04|ERROR'
+	test -s $(2)/cringle_sm.v
+endef
+
+# A release's folder is copied first; any other folder is taken as it stands.
+.PHONY: rtl-equivalence
+rtl-equivalence: $(TECH_DIR)/setup.tcl \
+  $(filter $(SRC_1_1)/copied $(SRC_1_2)/copied $(SRC_2_0)/copied,$(patsubst %/rtl,%/copied,$(RTL_OLD_DIR) $(RTL_NEW_DIR)))
+	@echo "rtl-equivalence: $(RTL_NEW_DIR) against $(RTL_OLD_DIR), $(THREADS) threads"
+	$(call rtl_synthesis,$(RTL_OLD_DIR),$(RTL_EQUIVALENCE_DIR)/synth_old)
+	$(call rtl_synthesis,$(RTL_NEW_DIR),$(RTL_EQUIVALENCE_DIR)/synth_new)
+	$(RTL_EQUIVALENCE_RUN) --old-rtl $(RTL_OLD_DIR)/*.sv --old-stages $(RTL_EQUIVALENCE_DIR)/synth_old/stages \
+	  --new-rtl $(RTL_NEW_DIR)/*.sv --netlist $(RTL_EQUIVALENCE_DIR)/synth_new/cringle_sm.v \
+	  --stages $(RTL_EQUIVALENCE_DIR)/synth_new/stages --tech $(TECH_DIR) \
+	  --out $(RTL_EQUIVALENCE_DIR)/proof --threads $(THREADS) $(if $(BAND),--band $(BAND))

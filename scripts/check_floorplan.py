@@ -18,6 +18,7 @@ GCELL = 6.9
 GCELL_OFFSET = 0.8
 COLUMN_BOTTOM = 380.0
 MIN_ROW_WIDTH = 14.0
+SPARE_PREFIX = "spare_"
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 SUPPLY_LAYERS = {"met1", "met4", "met5"}
 CORE_CHAINS = 8
@@ -385,8 +386,11 @@ def check_chains(checker, design, lef):
             else:
                 loads.setdefault(net, []).append((inst, pin))
 
+    # Spare flip-flops stay off the chains, their inputs tied, until a change uses them
     flops = {name for name, c in components.items()
              if "SCD" in lef[c["master"]]["pins"] and "SCE" in lef[c["master"]]["pins"]}
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    flops -= spares
 
     def inputs(inst):
         return [(pin, pins_of.get((inst, pin))) for pin, (d, use) in master(inst)["pins"].items()
@@ -499,8 +503,9 @@ def check_chains(checker, design, lef):
                        problem or f"{len(members)} flip-flops on {expected}, {scan_in} to {scan_out}")
 
     loose = len(flops - stitched)
-    checker.record("chain coverage", loose == 0 and chains_ok,
-                   f"{len(stitched)} of {len(flops)} scan flip-flops are on a whole chain"
+    checker.record("chain coverage", loose == 0 and chains_ok and not (spares & stitched),
+                   f"{len(stitched)} of {len(flops)} scan flip-flops are on a whole chain, "
+                   f"{len(spares)} spare flip-flops on none"
                    if chains_ok else "a chain is broken")
 
 

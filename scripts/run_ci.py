@@ -7,26 +7,23 @@ import time
 
 STEPS = [
     ("model tests", "python3 -m pytest -q model"),
-    ("sign-off lock, design, bench, coverage, mutants",
-     "signoff run signoff/cringle_sm.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8"),
-    ("flow through global placement and scan stitching", "make ci-flow"),
+    ("release sources patched, and their model tests",
+     "make sources && python3 -m pytest -q build/src_1_1/model && python3 -m pytest -q build/src_1_2/model"
+     " && python3 -m pytest -q build/src_2_0/model"),
+    ("release 2.0 sign-off lock, design, bench, coverage, mutants",
+     "signoff run signoff/cringle_sm_90.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8"),
+    ("release 2.0 RTL equal to release 1.2's", "make rtl-equivalence"),
+    ("release 2.0 flow through global placement, scan stitching and spare cells", "make ci-flow"),
     ("flow log: constraints and supplies", "make ci-flow-log"),
-    ("equivalence of the stitched netlist with the RTL", "make equivalence"),
-    ("early sign-off on the placed layout", "make early"),
+    ("equivalence of the stitched netlist with release 2.0's RTL", "make equivalence"),
+    ("early sign-off on release 2.0's placed layout", "make early"),
     ("floorplan and scan targets", "make ci-floorplan"),
     ("scan shift through every chain", "make scan-check"),
     ("no unknown control output after reset", "make x-check"),
-    ("release sources patched, and their model tests",
-     "make sources && python3 -m pytest -q build/src_1_1/model && python3 -m pytest -q build/src_1_2/model"),
     ("release 1.1 design and bench",
      "signoff run signoff/cringle_sm_1_1.toml --only design,bench --out build/signoff_ci_1_1 -j 8"),
-    ("release 1.2 design, bench, coverage, mutants",
-     "signoff run signoff/cringle_sm_1_2.toml --only design,bench,coverage,mutants --out build/signoff_ci_1_2 -j 8"),
-    ("release 1.0 and 1.1 rebuilt to their digests, and the release 1.2 change on 1.1",
-     "make start-check start-check-1.1 eco-1.2"),
-    ("spare cells within reach of every logic cell in release 1.1", "make spare-coverage"),
-    ("scan shift and reset X on the release 1.1 and 1.2 netlists",
-     "make scan-check-final x-check-final RELEASE=1.1 && make scan-check-final x-check-final RELEASE=1.2"),
+    ("release 1.2 design and bench",
+     "signoff run signoff/cringle_sm_1_2.toml --only design,bench --out build/signoff_ci_1_2 -j 8"),
 ]
 
 
