@@ -152,8 +152,15 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) spa
 FLOW_2_0_DIR := $(BUILD)/flow_2_0
 
 # Release 2.0's settings
-# Spare cells are placed after scan stitching, ahead of detailed placement.
-FLOW_2_0_SETTINGS := DETAIL_PLACE_FROM=spares
+# Spare cells are placed after scan stitching, ahead of detailed placement, and the
+# wire estimates come from release 2.0's own fit (tech/rc_fitted_2_0.csv).
+RC_2_0_TABLE := tech/rc_fitted_2_0.csv
+RC_2_0_TCL := $(TECH_DIR)/rc_2_0.tcl
+FLOW_2_0_SETTINGS := DETAIL_PLACE_FROM=spares RC_TCL=$(RC_2_0_TCL)
+FLOW_2_0_INPUTS := $(RC_2_0_TCL)
+
+$(RC_2_0_TCL): $(RC_2_0_TABLE) tech/make_setup.py $(TECH_DIR)/setup.tcl
+	python3 tech/make_setup.py --out $(TECH_DIR) --rc-table $(RC_2_0_TABLE) --rc-only $(notdir $@)
 
 # $(call run_layout,stage,margin row,script,flow folder,netlist,constraints,stage table,settings)
 define run_layout
@@ -165,10 +172,10 @@ define run_layout
 	@grep -E '^$(1): ' $(4)/$(1).log || true
 endef
 
-# $(call layout_stage,stage,previous output,margin row,flow folder,netlist,constraints,stage table,settings)
+# $(call layout_stage,stage,previous output,margin row,flow folder,netlist,constraints,stage table,settings,inputs)
 define layout_stage
-$(4)/$(1).stamp: $(2) FORCE
-	$$(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SHARED) $(2) $(6) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,$(3),$(7)) $(8) $$(LAYOUT_VERSION))
+$(4)/$(1).stamp: $(2) $(9) FORCE
+	$$(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SHARED) $(2) $(6) $(SDC_HELPER) $(TECH_FILES) $(9),margin=$$(call margin,$(3),$(7)) $(8) $$(LAYOUT_VERSION))
 
 $(4)/$(1).odb: $(4)/$(1).stamp
 	$$(call run_layout,$(1),$(3),$(FLOW_SCRIPTS)/$(1).tcl,$(4),$(5),$(6),$(7),$(8))
@@ -182,13 +189,13 @@ $(eval $(call layout_stage,global_place,$(FLOW_DIR)/scan_swap.odb,placement,$(FL
 $(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb,placement,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
 $(eval $(call layout_stage,detail_place,$(FLOW_DIR)/scan_stitch.odb,placement,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
 
-$(eval $(call layout_stage,floorplan,$(NETLIST_2_0),placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
-$(eval $(call layout_stage,power_grid,$(FLOW_2_0_DIR)/floorplan.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
-$(eval $(call layout_stage,scan_swap,$(FLOW_2_0_DIR)/power_grid.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
-$(eval $(call layout_stage,global_place,$(FLOW_2_0_DIR)/scan_swap.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
-$(eval $(call layout_stage,scan_stitch,$(FLOW_2_0_DIR)/global_place.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
-$(eval $(call layout_stage,spares,$(FLOW_2_0_DIR)/scan_stitch.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
-$(eval $(call layout_stage,detail_place,$(FLOW_2_0_DIR)/spares.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call layout_stage,floorplan,$(NETLIST_2_0),placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
+$(eval $(call layout_stage,power_grid,$(FLOW_2_0_DIR)/floorplan.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
+$(eval $(call layout_stage,scan_swap,$(FLOW_2_0_DIR)/power_grid.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
+$(eval $(call layout_stage,global_place,$(FLOW_2_0_DIR)/scan_swap.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_2_0_DIR)/global_place.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
+$(eval $(call layout_stage,spares,$(FLOW_2_0_DIR)/scan_stitch.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
+$(eval $(call layout_stage,detail_place,$(FLOW_2_0_DIR)/spares.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
 
 place: $(FLOW_DIR)/detail_place.odb
 
@@ -197,10 +204,10 @@ place-2.0: $(FLOW_2_0_DIR)/detail_place.odb
 
 # Clock tree and routing stages
 # These time both corners, and each checks the SRAM clock order on its own report.
-# $(call route_stage,stage,previous stage,margin row,flow folder,netlist,constraints,stage table,settings)
+# $(call route_stage,stage,previous stage,margin row,flow folder,netlist,constraints,stage table,settings,inputs)
 define route_stage
-$(4)/$(1).stamp: $(4)/$(2).odb FORCE
-	$$(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SHARED) $(ROUTE_SHARED) $(4)/$(2).odb $(6) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,$(3),$(7)) $(8) $$(LAYOUT_VERSION))
+$(4)/$(1).stamp: $(4)/$(2).odb $(9) FORCE
+	$$(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SHARED) $(ROUTE_SHARED) $(4)/$(2).odb $(6) $(SDC_HELPER) $(TECH_FILES) $(9),margin=$$(call margin,$(3),$(7)) $(8) $$(LAYOUT_VERSION))
 
 $(4)/$(1).odb: $(4)/$(1).stamp
 	$$(call run_layout,$(1),$(3),$(FLOW_SCRIPTS)/$(1).tcl,$(4),$(5),$(6),$(7),$(8))
@@ -212,16 +219,16 @@ $(eval $(call route_stage,clock_tree,detail_place,clock_tree,$(FLOW_DIR),$(NETLI
 $(eval $(call route_stage,global_route,clock_tree,global_route,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
 $(eval $(call route_stage,detailed_route,global_route,detailed_route,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
 
-$(eval $(call route_stage,clock_tree,detail_place,clock_tree,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
-$(eval $(call route_stage,global_route,clock_tree,global_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
-$(eval $(call route_stage,detailed_route,global_route,detailed_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call route_stage,clock_tree,detail_place,clock_tree,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
+$(eval $(call route_stage,global_route,clock_tree,global_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
+$(eval $(call route_stage,detailed_route,global_route,detailed_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
 
 route: $(FLOW_DIR)/detailed_route.odb
 route-2.0: $(FLOW_2_0_DIR)/detailed_route.odb
 
 # Routed-timing ECO, run only when the routed layout misses timing or a limit
 $(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
-$(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
 
 eco: $(FLOW_DIR)/eco.odb
 eco-2.0: $(FLOW_2_0_DIR)/eco.odb
@@ -249,8 +256,8 @@ FINAL_2_0_FROM ?= eco
 FINAL_2_0_FILES := $(addprefix $(FLOW_2_0_DIR)/,final.odb final.gds cringle_sm_final.v \
   final_slow.spef final_typical.spef final_fast.spef reports/final.png)
 
-$(FLOW_2_0_DIR)/final.stamp: $(FLOW_2_0_DIR)/$(FINAL_2_0_FROM).odb FORCE
-	$(call stamp,$(FINAL_SCRIPTS) $(FLOW_SHARED) $(ROUTE_SHARED) $(FLOW_2_0_DIR)/$(FINAL_2_0_FROM).odb $(FUNC_90_SDC) $(SDC_HELPER) $(TECH_FILES),from=$(FINAL_2_0_FROM) $(FLOW_2_0_SETTINGS) $(LAYOUT_VERSION))
+$(FLOW_2_0_DIR)/final.stamp: $(FLOW_2_0_DIR)/$(FINAL_2_0_FROM).odb $(FLOW_2_0_INPUTS) FORCE
+	$(call stamp,$(FINAL_SCRIPTS) $(FLOW_SHARED) $(ROUTE_SHARED) $(FLOW_2_0_DIR)/$(FINAL_2_0_FROM).odb $(FUNC_90_SDC) $(SDC_HELPER) $(TECH_FILES) $(FLOW_2_0_INPUTS),from=$(FINAL_2_0_FROM) $(FLOW_2_0_SETTINGS) $(LAYOUT_VERSION))
 
 $(FLOW_2_0_DIR)/final.def: $(FLOW_2_0_DIR)/final.stamp
 	$(call run_layout,final,signoff,$(FLOW_SCRIPTS)/final.tcl,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),FINAL_STAGE=$(FINAL_2_0_FROM) $(FLOW_2_0_SETTINGS))
@@ -410,6 +417,8 @@ RELEASE_FLOW_DIR := $(FLOW_DIR)
 RELEASE_SYNTH_DIR := $(SYNTH_DIR)
 RELEASE_MARGINS := $(MARGINS)
 RELEASE_FUNC_SDC := $(FUNC_SDC)
+RELEASE_RC_TABLE := tech/rc_fitted.csv
+RELEASE_RC_TCL :=
 ifeq ($(RELEASE),1.0)
 RELEASE_DIR := $(FLOW_DIR)
 RELEASE_CONFIG := signoff/cringle_sm.toml
@@ -437,6 +446,8 @@ RELEASE_FLOW_DIR := $(FLOW_2_0_DIR)
 RELEASE_SYNTH_DIR := $(SYNTH_2_0_DIR)
 RELEASE_MARGINS := $(MARGINS_2_0)
 RELEASE_FUNC_SDC := $(FUNC_90_SDC)
+RELEASE_RC_TABLE := $(RC_2_0_TABLE)
+RELEASE_RC_TCL := $(RC_2_0_TCL)
 else
 $(error RELEASE is 2.0, 1.2, 1.1 or 1.0)
 endif
@@ -503,10 +514,10 @@ views: $(VIEW_FILES) $(VIEWS_DIR)/views_readback.rpt
 # The export reads the constraints as sign-off does, with no margin and the test
 # inputs held, and lists unconstrained endpoints. CI takes release 2.0's flow up to
 # its spare cells; release 1.0's export stays for its own checks.
-# $(call export_stage,flow folder,last stage,netlist,constraints,stage table,settings)
+# $(call export_stage,flow folder,last stage,netlist,constraints,stage table,settings,inputs)
 define export_stage
-$(1)/export.stamp: $(1)/$(2).odb FORCE
-	$$(call stamp,$(FLOW_SCRIPTS)/export.tcl $(FLOW_SHARED) $(1)/$(2).odb $(4) $(SDC_HELPER) $(TECH_FILES),$(if $(filter-out scan_stitch,$(2)),from=$(2) $(6)) $$(LAYOUT_VERSION))
+$(1)/export.stamp: $(1)/$(2).odb $(7) FORCE
+	$$(call stamp,$(FLOW_SCRIPTS)/export.tcl $(FLOW_SHARED) $(1)/$(2).odb $(4) $(SDC_HELPER) $(TECH_FILES) $(7),$(if $(filter-out scan_stitch,$(2)),from=$(2) $(6)) $$(LAYOUT_VERSION))
 
 $(1)/cringle_sm_placed.def: $(1)/export.stamp
 	$$(call run_layout,export,signoff,$(FLOW_SCRIPTS)/export.tcl,$(1),$(3),$(4),$(5),EXPORT_STAGE=$(2) $(6))
@@ -515,7 +526,7 @@ $(1)/cringle_sm_placed.def: $(1)/export.stamp
 endef
 
 $(eval $(call export_stage,$(FLOW_DIR),scan_stitch,$(NETLIST),$(FUNC_SDC),$(MARGINS),))
-$(eval $(call export_stage,$(FLOW_2_0_DIR),spares,$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS)))
+$(eval $(call export_stage,$(FLOW_2_0_DIR),spares,$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
 
 PLACED_DEF := $(FLOW_2_0_DIR)/cringle_sm_placed.def
 STITCHED_NETLIST := $(FLOW_2_0_DIR)/cringle_sm_stitched.v
@@ -640,7 +651,7 @@ rc-extract: $(RC_EXTRACTION)
 
 # $(call correlation_run,stage)
 define correlation_run
-	env FLOW_DIR=$(RELEASE_FLOW_DIR) TECH_DIR=$(TECH_DIR) SDC=$(RELEASE_FUNC_SDC) STAGE_MARGIN_NS=$(call margin,signoff,$(RELEASE_MARGINS)) \
+	env FLOW_DIR=$(RELEASE_FLOW_DIR) TECH_DIR=$(TECH_DIR) SDC=$(RELEASE_FUNC_SDC) STAGE_MARGIN_NS=$(call margin,signoff,$(RELEASE_MARGINS)) RC_TCL=$(RELEASE_RC_TCL) \
 	  CORRELATION_STAGE=$(1) CORRELATION_DIR=$(RC_DIR) CORRELATION_ENDPOINTS=$(RC_DIR)/global_route_endpoint_slack.csv \
 	  EXTRACTED_SPEF_SLOW=$(RC_DIR)/extracted_slow.spef EXTRACTED_SPEF_FAST=$(RC_DIR)/extracted_fast.spef \
 	  $(call LAYOUT_RUN,scripts/correlation_report.tcl) > $(RC_DIR)/correlation_$(1).log 2>&1 \
@@ -662,10 +673,11 @@ rc-correlation: $(RC_DIR)/final_endpoint_slack.csv
 	  --estimate $(RC_DIR)/global_route_estimate_layers.csv --extraction $(RC_DIR) \
 	  --global-route $(RC_DIR)/global_route_endpoint_slack.csv --extracted $(RC_DIR)/final_endpoint_slack.csv
 
-# Refit tech/rc_fitted.csv on the current layout; make tech then writes rc.tcl from it
+# Refit the release's table on its current layout (tech/rc_fitted.csv for release 1.x,
+# tech/rc_fitted_2_0.csv for release 2.0); make writes the wire estimates from it
 rc-fit: $(RC_DIR)/global_route_endpoint_slack.csv $(RC_EXTRACTION)
 	python3 tech/fit_rc.py --layout $(RELEASE_FLOW_DIR)/final.def --extraction $(RC_DIR) \
-	  --estimate $(RC_DIR)/global_route_estimate_nets.csv --out tech/rc_fitted.csv
+	  --estimate $(RC_DIR)/global_route_estimate_nets.csv --out $(RELEASE_RC_TABLE)
 
 # Stage margins and layout figures of the run
 stage-margins: $(RELEASE_FLOW_DIR)/final.def
@@ -712,8 +724,10 @@ mutant-proofs:
 start-check-1.2: $(ECO_1_2_DIR)/final.def $(NETLIST_1_2)
 	sha256sum -c runs/release_1_2.sha256
 
+# The spares are laid down before the tree and the repairs, whose new buffers can land
+# beyond reach, so release 2.0's final layout gives its reach as a figure.
 spare-coverage-2.0: $(FLOW_2_0_DIR)/final.def $(SPARE_REACH)
-	python3 scripts/spare_coverage.py --self-test --def $(FLOW_2_0_DIR)/final.def --reach $(SPARE_REACH) \
+	python3 scripts/spare_coverage.py --self-test --figure --def $(FLOW_2_0_DIR)/final.def --reach $(SPARE_REACH) \
 	  --report $(FLOW_2_0_DIR)/reports/spare_coverage.rpt
 
 # Worst slack of each path class at every stage, with release 2.0's constraints
@@ -726,11 +740,13 @@ CLASSES_NETLIST := $(NETLIST_1_2)
 CLASSES_FLOW := $(FLOW_DIR)
 CLASSES_FINAL := $(ECO_1_2_DIR)
 CLASSES_MARGINS := $(MARGINS)
+CLASSES_RC_TCL :=
 else
 CLASSES_NETLIST := $(NETLIST_2_0)
 CLASSES_FLOW := $(FLOW_2_0_DIR)
 CLASSES_FINAL := $(FLOW_2_0_DIR)
 CLASSES_MARGINS := $(MARGINS_2_0)
+CLASSES_RC_TCL := $(RC_2_0_TCL)
 endif
 CLASSES_DIR := $(BUILD)/timing_classes_$(subst .,_,$(CLASSES_OF))
 
@@ -739,7 +755,7 @@ CLASS_STAGES := synthesis placement clock_tree global_route detailed_route final
 # $(call time_classes,mode,constraints,stage,margin row,wires,clocks,inputs)
 define time_classes
 	env FLOW_DIR=$(CLASSES_DIR) TECH_DIR=$(TECH_DIR) SDC=$(2) STAGE_MARGIN_NS=$(call margin,$(4),$(CLASSES_MARGINS)) \
-	  CLASS_MODE=$(1) CLASS_STAGE=$(3) CLASS_PARASITICS=$(5) CLASS_CLOCKS=$(6) CLASS_REPORT=$(CLASSES_DIR)/$(1)_$(3).csv $(7) \
+	  CLASS_MODE=$(1) CLASS_STAGE=$(3) CLASS_PARASITICS=$(5) CLASS_CLOCKS=$(6) CLASS_REPORT=$(CLASSES_DIR)/$(1)_$(3).csv $(7) RC_TCL=$(CLASSES_RC_TCL) \
 	  $(call LAYOUT_RUN,scripts/timing_classes.tcl) > $(CLASSES_DIR)/$(1)_$(3).log 2>&1 \
 	  || { tail -n 20 $(CLASSES_DIR)/$(1)_$(3).log; echo "timing-classes: $(1) $(3) failed"; exit 1; }
 endef

@@ -6,6 +6,12 @@ set design cringle_sm
 file mkdir $flow_dir/reports
 source $tech_dir/setup.tcl
 
+# Wire estimates: release 1.0's fit, or a release's own where RC_TCL names it
+set rc_script $tech_dir/rc.tcl
+if {[info exists ::env(RC_TCL)] && $::env(RC_TCL) ne ""} {
+  set rc_script $::env(RC_TCL)
+}
+
 # Options that are the layout tool's own
 if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
   error "LAYOUT_HOOKS names no file"
@@ -37,11 +43,11 @@ proc read_timing_views {} {
 # Read a stage's database with its constraints and wire models
 # The SDC takes the stage margin from STAGE_MARGIN_NS and sets the derates.
 proc read_stage {stage} {
-  global flow_dir tech_dir dont_use_cells min_signal_layer max_signal_layer
+  global flow_dir tech_dir dont_use_cells min_signal_layer max_signal_layer rc_script
   read_db $flow_dir/$stage.odb
   read_timing_views
   read_sdc $::env(SDC)
-  source $tech_dir/rc.tcl
+  source $rc_script
   set_routing_layers -signal $min_signal_layer-$max_signal_layer
   set_dont_use $dont_use_cells
 }

@@ -63,14 +63,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 sta::redirect_string_begin
 report_wire_length -summary -global_route
 set lengths [sta::redirect_string_end]
-set rc_file [open $tech_dir/rc.tcl]
+set rc_file [open $rc_script]
 set rc_text [read $rc_file]
 close $rc_file
 set estimate [open $reports/global_route_layers.csv w]
 puts $estimate "layer,wire_length_um,capacitance_per_um_pf,capacitance_pf"
 foreach layer $signal_layers {
   if {![regexp "set_layer_rc -layer $layer -resistance \\S+ -capacitance (\\S+)" $rc_text -> per_um]} {
-    error "no capacitance for $layer in $tech_dir/rc.tcl"
+    error "no capacitance for $layer in $rc_script"
   }
   if {![regexp -line "^\\s*$layer\\s+(\[0-9.\]+)" $lengths -> length]} {
     error "no global-route wire length for $layer"

@@ -13,7 +13,7 @@ set rcx_rules_min $rcx_rules_dir/rules.openrcx.[file tail $kit_dir].min.calibre
 # The SRAM has only its typical view, which both corners read.
 proc read_stage_corners {stage} {
   global flow_dir tech_dir liberty_slow liberty_fast sram_liberty dont_use_cells
-  global min_signal_layer max_signal_layer
+  global min_signal_layer max_signal_layer rc_script
   define_corners slow fast
   read_db $flow_dir/$stage.odb
   read_liberty -corner slow $liberty_slow
@@ -21,7 +21,7 @@ proc read_stage_corners {stage} {
   read_liberty -corner fast $liberty_fast
   read_liberty -corner fast $sram_liberty
   read_sdc $::env(SDC)
-  source $tech_dir/rc.tcl
+  source $rc_script
   set_routing_layers -signal $min_signal_layer-$max_signal_layer
   set_dont_use $dont_use_cells
 }

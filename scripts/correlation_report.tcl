@@ -73,7 +73,7 @@ puts "correlation_report: [llength $endpoints] endpoints, $missing untimed, writ
 if {$stage eq "global_route"} {
 
   # Read each layer's values, and step its capacitance
-  set rc_file [open $tech_dir/rc.tcl]
+  set rc_file [open $rc_script]
   set rc_text [read $rc_file]
   close $rc_file
   set corner [sta::find_corner slow]
@@ -87,7 +87,7 @@ if {$stage eq "global_route"} {
   set layer_capacitance {}
   foreach layer $signal_layers {
     if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $rc_text -> resistance capacitance]} {
-      error "no capacitance for $layer in $tech_dir/rc.tcl"
+      error "no capacitance for $layer in $rc_script"
     }
     set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance + $step}]
     estimate_parasitics -global_routing

@@ -40,7 +40,7 @@ if {[info exists ::env(CLASS_NETLIST)] && $::env(CLASS_NETLIST) ne ""} {
   link_design $design
 }
 read_sdc $::env(SDC)
-source $tech_dir/rc.tcl
+source $rc_script
 if {$parasitics ne "none"} {
   set_routing_layers -signal $min_signal_layer-$max_signal_layer
 }

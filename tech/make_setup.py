@@ -425,6 +425,7 @@ def main():
     parser.add_argument("--out", default="build/tech", help="output folder")
     parser.add_argument("--clock-gate-rtl", default="rtl/clock_gate.sv", help="wrapper that names the clock-gate cell")
     parser.add_argument("--rc-table", type=Path, default=Path("tech/rc_fitted.csv"), help="fitted wire RC, used where present")
+    parser.add_argument("--rc-only", help="write only the wire estimates from --rc-table, to this file in --out")
     parser.add_argument("--list-inputs", action="store_true", help="print the input files read, and stop")
     options = parser.parse_args()
 
@@ -447,6 +448,19 @@ def main():
         return
     out = Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
+
+    # Write another release's wire estimates alone, from its own fitted table
+    if options.rc_only:
+        if not options.rc_table.is_file():
+            fail(f"no fitted table {options.rc_table}")
+        layers = routing_layers(tech_lef)
+        signal = layers[layers.index(SIGNAL_LAYERS[0]):layers.index(SIGNAL_LAYERS[1]) + 1]
+        estimates = layer_estimates(rules, tech_lef, layers)
+        vias = via_resistances(tech_lef)
+        fitted = read_fitted_rc(options.rc_table, signal, vias)
+        (out / options.rc_only).write_text(rc_script(estimates, vias, fitted, rules, options.rc_table, kit))
+        report(f"wrote {out / options.rc_only} from {options.rc_table}")
+        return
 
     # Find the RTL's clock gate
     wrapper = Path(options.clock_gate_rtl).read_text()
