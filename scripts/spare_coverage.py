@@ -169,6 +169,7 @@ def coverage(cells, prefix, reach, bin_um, labels, at_ports):
     if unknown:
         fail(f"no reach given for the spares {', '.join(unknown)}")
     units = defaultdict(lambda: {"cells": 0, "within": 0, "worst": 0.0, "worst_kind": ""})
+    beyond = []
     span = int(max(reach.values()) // bin_um) + 1
     for name, master, x, y in cells:
         if name.startswith(prefix) or PHYSICAL.search(master) or not master.startswith("sky130_fd_sc_hd__"):
@@ -190,6 +191,8 @@ def coverage(cells, prefix, reach, bin_um, labels, at_ports):
             share = best / reach[kind]
             if share > worst:
                 worst, worst_kind = share, kind
+        if worst > 1.0:
+            beyond.append((name, master, x, y, worst, worst_kind))
         groups = [labels.get(name, "no unit")]
         if name in at_ports:
             groups.append(PORT_REGISTERS)
@@ -199,6 +202,7 @@ def coverage(cells, prefix, reach, bin_um, labels, at_ports):
             entry["within"] += worst <= 1.0
             if worst > entry["worst"]:
                 entry["worst"], entry["worst_kind"] = worst, worst_kind
+    coverage.beyond = beyond
     return kinds, units
 
 
@@ -209,6 +213,8 @@ def main():
     parser.add_argument("--reach", required=True, help="CSV of each spare cell's reach in um (scripts/spare_reach.py --csv)")
     parser.add_argument("--report", required=True)
     parser.add_argument("--self-test", action="store_true", help="first check that a layout without spares fails")
+    parser.add_argument("--figure", action="store_true",
+                        help="report the cells beyond reach as a figure instead of failing on them")
     parser.add_argument("--used", help="spare assignment CSV of a change: its spares are taken out, and the cells "
                         "that lose a kind within reach are reported as a figure")
     options = parser.parse_args()
@@ -275,9 +281,20 @@ def main():
         lines.append(f"{unit:46s} {entry['cells']:7d} {100.0 * entry['within'] / entry['cells']:12.1f}% "
                      f"{100.0 * entry['worst']:8.0f}%  {entry['worst_kind']}")
     lines.append(f"{'all':46s} {total:7d} {100.0 * within / total:12.1f}%")
+    # Name the cells beyond reach, farthest first
+    beyond = sorted(getattr(coverage, "beyond", []), key=lambda entry: -entry[4])
+    if beyond:
+        lines += ["", f"{'cell beyond reach':46s} {'x um':>9s} {'y um':>9s} {'share':>6s}  kind"]
+        for name, master, x, y, share, kind in beyond[:40]:
+            lines.append(f"{name:46s} {x:9.1f} {y:9.1f} {100.0 * share:5.0f}%  {kind}")
     Path(options.report).write_text("\n".join(lines) + "\n")
     for line in lines:
         print(f"spare_coverage: {line}")
+    if within < total and options.figure:
+        print(f"FIGURE spare_cells_beyond_reach {total - within}")
+        report(f"{total - within} of {total} logic cells lie beyond the reach of some spare kind "
+               f"(a figure, not a bar; they are named in {options.report})")
+        return
     if within < total:
         fail(f"{total - within} logic cells lie beyond the reach of some spare kind")
     report("PASS: every logic cell lies within the reach of a spare of every kind")
