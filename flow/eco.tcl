@@ -42,6 +42,30 @@ foreach inst [$block getInsts] {
 # parasitics, slew with test_mode free as in the clock tree stage
 remove_fillers
 global_route -start_incremental
+
+# Sharpen each SRAM clock pin that its delay cell drives too slowly
+# Repair leaves clock nets alone, and the longest delay cells give the SRAM clock
+# pins up to 0.18 ns of slew at ss once routed, over the 0.15 ns that the pins are
+# held to. A clock buffer between the delay cell and the pin restores the edge and
+# only adds to the pin's lag behind its capture registers.
+set sram_clock_slew_limit 0.135
+set sharpened 0
+foreach macro [sram_instances] {
+  foreach clock_pin {clk0 clk1} {
+    set pin $macro/$clock_pin
+    set slew [sram_pin_slew [get_pins $pin] slow]
+    if {$slew <= $sram_clock_slew_limit} {
+      continue
+    }
+    set name [string map {. _} [file rootname $macro]]_${clock_pin}_sharpen
+    set buffer [insert_buffer -buffer_cell [lindex $clock_tree_buffers 0] -load_pins [get_pins $pin] \
+      -buffer_name $name -net_name ${name}_net]
+    set_dont_touch $buffer
+    incr sharpened
+    puts [format "eco: %s had %.3f ns of slew at ss, now driven by %s" $pin $slew [get_full_name $buffer]]
+  }
+}
+puts "eco: $sharpened SRAM clock pins given a clock buffer"
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
@@ -134,6 +158,7 @@ foreach corner {slow fast} {
 }
 report_clock_trees eco $reports/eco_clocks.rpt
 write_sram_clock_report $reports/eco_sram_clock.rpt
+write_sram_pin_slew_report eco $reports/eco_sram_pins.rpt
 report_corner_timing eco $reports/eco_summary.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 -corner slow > $reports/eco_setup.rpt
