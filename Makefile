@@ -343,7 +343,7 @@ compare-views:
 	$(MAKE) --no-print-directory views RELEASE=$(PREVIOUS_RELEASE)
 	$(MAKE) --no-print-directory views RELEASE=$(RELEASE)
 	python3 scripts/compare_releases.py --old $(BUILD)/views_$(subst .,_,$(PREVIOUS_RELEASE)) --new $(VIEWS_DIR) \
-	  --report $(VIEWS_DIR)/compare_$(subst .,_,$(PREVIOUS_RELEASE)).rpt
+	  --report $(VIEWS_DIR)/compare_$(subst .,_,$(PREVIOUS_RELEASE)).rpt $(if $(filter 2.0,$(RELEASE)),--same-abstract)
 
 # Spare cells: reach of a metal-only change, coverage of the logic and a picture
 SPARE_REACH := $(ECO_1_1_DIR)/spare_reach.csv

@@ -26,13 +26,23 @@ def read(path):
 
 
 def lef_pins(text):
-    """Each PIN block of a LEF, by name, without its whitespace."""
+    """Each PIN block of a LEF, by name, without its whitespace or antenna figures.
+
+    The antenna figures follow the block's own wiring behind the pin, so they are
+    compared apart from direction, use and shapes."""
     pins = {}
     for found in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", text, re.MULTILINE | re.DOTALL):
-        pins[found.group(1)] = " ".join(found.group(2).split())
+        statements = [" ".join(part.split()) for part in found.group(2).split(";")]
+        pins[found.group(1)] = " ; ".join(part for part in statements if not part.startswith("ANTENNA"))
     if not pins:
         fail("no PIN in the LEF")
     return pins
+
+
+def lef_obstructions(text):
+    """The OBS block of a LEF, without its whitespace."""
+    found = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", text, re.MULTILINE | re.DOTALL)
+    return " ".join(found.group(1).split()) if found else ""
 
 
 def liberty_values(text):
@@ -78,20 +88,32 @@ def main():
     parser.add_argument("--old", required=True, help="views folder of the earlier release")
     parser.add_argument("--new", required=True, help="views folder of the later release")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--same-abstract", action="store_true",
+                        help="fail unless the LEF pins and obstructions are equal")
     options = parser.parse_args()
 
     lines = [f"Views of {options.new} against {options.old}", ""]
-    old_pins = lef_pins(read(Path(options.old, "cringle_sm.lef")))
-    new_pins = lef_pins(read(Path(options.new, "cringle_sm.lef")))
+    old_lef = read(Path(options.old, "cringle_sm.lef"))
+    new_lef = read(Path(options.new, "cringle_sm.lef"))
+    old_pins = lef_pins(old_lef)
+    new_pins = lef_pins(new_lef)
     if set(old_pins) != set(new_pins):
         fail(f"the LEFs have other pins: {sorted(set(old_pins) ^ set(new_pins))[:5]}")
     changed = sorted(name for name in old_pins if old_pins[name] != new_pins[name])
-    lines.append(f"LEF: {len(old_pins)} pins, {len(changed)} differ in shape, layer or use")
+    lines.append(f"LEF: {len(old_pins)} pins, {len(changed)} differ in shape, layer, direction or use "
+                 f"(antenna figures left out)")
     for name in changed[:10]:
         lines.append(f"  pin {name} differs")
+    obstructions_equal = lef_obstructions(old_lef) == lef_obstructions(new_lef)
+    lines.append(f"LEF: obstructions {'equal' if obstructions_equal else 'differ'}")
+    if options.same_abstract and (changed or not obstructions_equal):
+        Path(options.report).write_text("\n".join(lines) + "\n")
+        fail(f"the abstracts differ: {len(changed)} pins, obstructions {'equal' if obstructions_equal else 'differ'}")
 
     lines.append("")
     # Port arcs and the clocks' own checks (minimum period and pulse width) apart
+    # A table that the model writer sampled at other slews or loads is compared by its
+    # smallest and largest values, which stand at the same corners of the grid.
     lines.append(f"{'corner':8s} {'kind':12s} {'tables':>6s} {'changed':>8s} {'largest ps':>11s}  arc")
     for corner in CORNERS:
         old = liberty_values(read(Path(options.old, f"cringle_sm_{corner}.lib")))
@@ -106,8 +128,9 @@ def main():
             count = 0
             for key in keys:
                 if len(old[key]) != len(new[key]):
-                    fail(f"{corner}: table {key} changed its size")
-                difference = max(abs(a - b) for a, b in zip(old[key], new[key]))
+                    difference = max(abs(min(old[key]) - min(new[key])), abs(max(old[key]) - max(new[key])))
+                else:
+                    difference = max(abs(a - b) for a, b in zip(old[key], new[key]))
                 if difference > 0:
                     count += 1
                 if difference > worst:
