@@ -44,3 +44,18 @@ cringle_sm_1_2,setup_slack_ns,1.76706
 cringle_sm_1_2,synth_cells,35843
 cringle_sm_1_2,timed_endpoints,30655
 cringle_sm_1_2,wire_length_um,2.05483e+06
+cringle_sm_90,bench_row_interval_cycles,284
+cringle_sm_90,bench_row_latency_cycles,581
+cringle_sm_90,cell_area_um2,542260
+cringle_sm_90,core_area_um2,4.56329e+06
+cringle_sm_90,die_area_um2,4.65671e+06
+cringle_sm_90,excepted_endpoints,212
+cringle_sm_90,exceptions,15
+cringle_sm_90,hold_slack_ns,0.120142
+cringle_sm_90,max_delays_ns,151.111
+cringle_sm_90,period_ns,11.111
+cringle_sm_90,power_mw,100.628
+cringle_sm_90,setup_slack_ns,0.444485
+cringle_sm_90,synth_cells,40095
+cringle_sm_90,timed_endpoints,30659
+cringle_sm_90,wire_length_um,2.22628e+06

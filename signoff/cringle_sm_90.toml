@@ -25,7 +25,8 @@ gds = "build/flow_2_0/final.gds"
 # The locked bench's handshake and reset runs again at core periods that do not divide
 # the ring's 100 ns, so that the ring edges walk through the core period in both
 # directions, and a bench of phases that places ring edges anywhere in the core period
-# and checks each window of the specification.
+# and checks each window of the specification. The random run's fifth seed reaches an
+# odd cell's occlusion sum that the locked bench's two seeds leave untested.
 [[extra_bench]]
 top = "cringle_sm_tb"
 files = ["build/src_2_0/tb/cringle_sm_bench_pkg.sv", "build/src_2_0/tb/cringle_sm_tb.sv"]
@@ -34,6 +35,7 @@ plusargs = [
   "+test=resets +period_ns=11.05",
   "+test=config +period_ns=11.17",
   "+test=resets +period_ns=11.17",
+  "+test=random +seed=5",
 ]
 
 [[extra_bench]]
