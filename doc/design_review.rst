@@ -112,3 +112,36 @@ C4     ``core_rst_n`` falls 10 ns before ring edge R1  minor     The specificati
        the request rises, and an update at R4 is                 reset".
        dropped.
 =====  ==============================================  ========  ==============================================  ==============================
+
+Release 2.0, the 90 MHz grade
+-----------------------------
+
+The plan of release 2.0 (release 1.2's function and abstract in a new layout
+at 11.111 ns) was reviewed in the same way before any change. The reader
+recomputed the budgets at 90 MHz.
+
+=====  ==============================================  ========  ==============================================  ==============================
+id     failing case                                    severity  fix                                             covered by
+=====  ==============================================  ========  ==============================================  ==============================
+D1     The gap was taken from sign-off alone: 1.2      serious   Release 1.2 is timed at each stage's own        R13 (work list); the stage
+       signs off with 11.566 ns of path, 0.455 ns                period before any change, the worst figure of   margin check of the sign-off
+       over 11.111 ns, but detailed routing had                  each class at any stage is the RTL threshold,   run (R16)
+       0.855 ns where sign-off had 1.225 ns (R06),               and the new margins come from each step's
+       so at 11.111 ns it stands near -0.83 ns and               measured cost.
+       placement near -1.66 ns against 0.6 ns.
+D2     The port budget counted clock insertion,        serious   Port paths are budgeted from the mean arrival   R13 (port classes); the
+       which the constraints cancel: the block side              (5.41 ns inside), shortened in logic and        sign-off's port and clocks
+       has 11.111 - 5.3 - 0.4 = 5.41 ns, and port                placement, and port registers stay inside the   items (R16)
+       registers tapped higher in the tree would                 clock check's window.
+       break the clock check's window.
+D3     The add-compare-select budget used 0.7 ns of    minor     8.75 ns in the plan and the specification       the loop's class in R13 and
+       setup at 75 MHz and 0.5 ns at 90 MHz; like                (Timing), and the loop's change judged against  R14
+       for like it is 8.75 ns, 2.1 ns less.                      it.
+D4     The scan outputs' 40% applies in every mode,    minor     The specification states 6.27 ns inside, and    scan outputs in func in R13
+       so in func a scan output has 4.44 ns outside              the class joins the work list.                  and the sign-off (R16)
+       and 6.27 ns inside (7.6 ns at 75 MHz).
+D5     At 11.111 ns each ring edge lands on a core     minor     The locked bench stays as it is; its config     extra benches of the 2.0
+       edge or just after it, so the handshake and               and resets runs also run at 11.05 and 11.17 ns  sign-off configuration;
+       reset cases see one phase only.                           and a phase bench places ring edges anywhere    windows in the verification
+                                                                 in the core period.                             notes
+=====  ==============================================  ========  ==============================================  ==============================

@@ -6,6 +6,67 @@ stereo front-end so that the two abut along the block's south edge. This page
 lists what you need to place it in the chip, connect it and bring it up. The
 behaviour at the ports is in the Cringle-SM interface description.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 90 MHz grade: ``core_clk`` runs at 11.111 ns (90 MHz)
+at ss, 1.60 V, 100 C, and everything else you see at the ports is release
+1.2's, cycle for cycle. Its abstract is release 1.2's, so it takes 1.2's
+place in the chip without a change to your floorplan: the same outline
+(2721.82 x 1710.88 um), the same 155 pins with the same shapes, layers and
+order, the same obstructions and the same met5 supply straps
+(``make compare-views`` compares the LEFs, R16). Its base layers are new, so
+take its GDS whole; nothing of release 1.2's layout is reused. Release 1.2
+stays the 75 MHz part.
+
+=============================================  ======================  ======================
+item                                           release 1.2             release 2.0
+=============================================  ======================  ======================
+``core_clk`` period                            13.333 ns               11.111 ns
+stream and match ports, outside the block      5.3 ns                  5.3 ns
+scan ports in func, outside                    5.33 ns                 4.44 ns
+``core_clk`` mean arrival at the port          3.436 ns                4.245 ns
+registers, ss
+setup slack at ss, hold slack at ff            +1.767 ns, +0.072 ns    +0.444 ns, +0.120 ns
+power at the workload (estimate)               82.8 mW                 100.6 mW
+static drop, worst rail (estimate)             0.25%                   0.31%
+SRAM power for the drop analysis               3 mW each               3.6 mW each
+=============================================  ======================  ======================
+
+The port budgets still count from the mean clock arrival at the port
+registers, so deliver the front-end's clock at that mean of each corner.
+Release 2.0's tree is longer than release 1.2's, so the mean moves:
+
+============  ===============  =========  ========  ============  ========  ========================
+clock         corner           least, ns  mean, ns  greatest, ns  skew, ns  port registers' mean, ns
+============  ===============  =========  ========  ============  ========  ========================
+``core_clk``  ss 1.60 V 100 C  4.027      4.205     4.292         0.265     4.245
+``core_clk``  tt 1.80 V 25 C   2.207      2.292     2.351         0.144     2.337
+``core_clk``  ff 1.95 V -40 C  1.467      1.518     1.569         0.102     1.553
+``ring_clk``  ss 1.60 V 100 C  2.198      2.220     2.257         0.060     2.270
+``ring_clk``  tt 1.80 V 25 C   1.198      1.225     1.250         0.052     1.266
+``ring_clk``  ff 1.95 V -40 C  0.792      0.812     0.829         0.037     0.841
+============  ===============  =========  ========  ============  ========  ========================
+
+The first columns come from ``build/views_2_0/cringle_sm_CORNER_clocks.rpt``
+(nominal, without derates), the last from the sign-off's ``clock_arrival``
+figures (R16). Take the release 2.0 views from ``make views``
+(``build/views_2_0``): GDS, LEF, a Liberty model per corner written at
+11.111 ns from a session with that corner alone, the netlist, SPEF per
+corner and the SDC per mode. Their port arcs differ from release 1.2's, and
+``build/views_2_0/compare_1_2.rpt`` gives the largest change of each kind
+per corner (up to 2.6 ns on setup arcs at ss, since the tree is longer).
+Power at the workload rises with the clock, from 82.8 to 100.6 mW (the SRAMs
+at 3.6 mW each, scaled to their access rate), and so does the drop, from
+0.25% to 0.31% of the 3% limit; both are estimates on the SRAMs'
+typical-only view.
+
+The row figures are unchanged in cycles, 284 cycles a row and 581 cycles of
+latency, 3.16 us and 6.46 us at 90 MHz. The scan chains hold 903 flip-flops
+each in ``core_clk`` and 109 in ``ring_clk``, on the same ports. Release
+2.0 has 242 spare clusters of release 1.1's mix laid by its own flow, for a
+metal-only change later (specification, Spare cells).
+
 Release 1.2
 -----------
 

@@ -338,7 +338,9 @@ reset release has three flip-flops (two in releases 1.0 and 1.1).
   controls at the first four rising edges of ``ring_clk`` after the release.
   At the fourth it loads the reset values into the held configuration and
   sends them to the core as an ordinary update, once the synchronized
-  acknowledge is low. A ring reset alone so returns the configuration to its
+  acknowledge is low and the synchronized ready state of the core, which the
+  ring reset also clears, is high again, so the request rises at the seventh
+  edge after the release. A ring reset alone so returns the configuration to its
   reset values from the next frame on; the core keeps running, and its
   active configuration is always either the old or the new value, never a
   mix.
@@ -471,11 +473,37 @@ limit of 640. The testbench measures both (Cringle-SM runs).
 Timing
 ~~~~~~
 
-An add-compare-select pair must fit one period at ss, 1.60 V, 100 C with 5%
-derate, 0.4 ns setup uncertainty and scan flip-flops: 13.333 ns less 0.4 ns,
-about 0.5 ns of setup and 0.8 ns of clock-to-output, less 5%, leaves about
-10.8 ns for the two cells. The backtrace's slot update is the other one-cycle
-loop. An SRAM read leaves about 5 ns from valid data to the capture register.
+Release 1.x runs ``core_clk`` at 13.333 ns and release 2.0, the 90 MHz grade,
+at 11.111 ns, both at ss, 1.60 V, 100 C with 5% derate, 0.4 ns setup
+uncertainty and scan flip-flops. Every budget below is the period less the
+uncertainty and what the registers take, with the derate on the logic:
+
+===========================================  ==========  ==========  ==========================================
+path                                         1.x, ns     2.0, ns     derivation
+===========================================  ==========  ==========  ==========================================
+add-compare-select pair (two band cells)     10.86       8.75        (T - 0.4 - 0.7 - 0.8) x 0.95, with the
+                                                                     worst scan flip-flop setup of 0.7 ns and
+                                                                     0.8 ns of clock-to-output
+backtrace slot update                        10.86       8.75        the same one-cycle loop budget
+SRAM read, data valid to capture             about 5     about 3.9   the read starts at the falling edge, so
+                                                                     it loses half of any period change
+edge streams and match port, inside          7.63        5.41        T - 5.3 - 0.4, counted from the mean
+                                                                     clock arrival at the port registers
+scan outputs in ``func``, inside             7.60        6.27        T - 0.4 T - 0.4
+ring ports, inside                           54.6        54.6        100 - 45 - 0.4
+scan shift ports, inside                     23.6        23.6        40 - 16 - 0.4
+===========================================  ==========  ==========  ==========================================
+
+``T`` is the ``core_clk`` period. The port budgets of the streams and the
+match port stay 5.3 ns outside the block at both clocks, because the
+front-end's share is its own logic and not a fraction of the period. The
+constraints count every port delay from the mean clock arrival at the
+registers, so the clock tree's insertion delay cancels, and only a port
+register's offset from that mean counts against the path. The clock tree
+therefore keeps the port registers within the clock check's window around the
+mean, and port paths are shortened in logic and placement, not by tapping the
+tree. Release 1.2 timed at 11.111 ns (R13) gives what each class has at every
+stage.
 
 The SRAM view is typical only and characterized at input transitions up to
 0.04 ns, which no cell drives into a macro pin, so every SRAM arc is read
@@ -969,6 +997,28 @@ at the fast corner from the clock tree on. Only the margins' sum is borne out
 by these figures. From synthesis to sign-off the slack at the full period went
 from 1.06 to 1.23 ns, while single steps swung by up to 0.78 ns either way.
 
+Release 2.0 has its own table, ``tech/stage_margins_2_0.csv``, chosen for
+11.111 ns from what each step cost in its first layouts (R15). Layout B of
+R15 ran with release 1.x's margins, and the step costs at the full period
+were 0.39 ns from the synthesis estimate to placement, 0.26 ns from
+placement to the tree, 0.16 to 0.26 ns from global to detailed routing,
+and a gain of about 0.17 ns from the flow's final timing to the sign-off
+command. Global routing's margin rose to 0.35 ns to cover its step; the
+other margins already covered theirs. The figures of the signed-off layout
+(R16), setup at the slow corner:
+
+==============  ======  ==========  =============  ===============
+stage           margin  period, ns  worst slack    slack at
+                ns                  at period, ns  11.111 ns
+==============  ======  ==========  =============  ===============
+synthesis       1.0     10.111      +0.013         1.013
+placement       0.6     10.511      +0.122         0.722
+clock_tree      0.4     10.711      +0.073         0.473
+global_route    0.35    10.761      +0.149         0.499
+detailed_route  0.1     11.011      +0.252         0.352
+signoff         0.0     11.111      +0.444         0.444
+==============  ======  ==========  =============  ===============
+
 Wire RC
 ~~~~~~~
 
@@ -1015,6 +1065,16 @@ stays within the limit. The endpoints keep about 0.15 ns of pessimism from
 short nets, which the estimate counts longer than they are routed (R07), so
 the endpoint figure has 0.062 ns to spare. A layout that departs further
 from the fitting one may need a refit.
+
+Release 2.0's layout departs from the fitting one in its logic, placement
+and clock tree, and on its first layout the estimate read met4 10.9% under
+extraction. Its own table, ``tech/rc_fitted_2_0.csv``, was fitted the same
+way on that layout (met4 0.2361 fF per um, the other layers within 5% of
+release 1.0's fit), and release 2.0's flow reads it through
+``build/tech/rc_2_0.tcl`` while release 1.x keeps release 1.0's table. On
+the signed-off layout every layer is within 3.0% and the 200 worst
+endpoints within 0.319 ns (R15). Synthesis keeps release 1.0's values for
+every release, since its margin covers its wire estimate.
 
 Engineering change
 ------------------
@@ -1208,6 +1268,64 @@ wire reaches less, and every SRAM input is held to 0.15 ns (Timing), which no
 spare meets at its reach. Every change is timed and signed off on its own
 extracted layout.
 
+Release 2.0 lays the same mix on the same 110 um grid in its own flow, ahead
+of detailed placement, so that a 2.x change can be made in the metal layers
+alone. ``flow/spares.tcl`` counts the logic of each square from the global
+placement (cells that global placement leaves over a macro at that macro's
+nearest edge, the channels' read buffers in their squares as release 1.1 had
+them, and one buffer beside each signal port, which the clock-tree stage
+adds), lays one cluster at the centre of each square's cells on free sites
+clear of the macros, their halos and the taps, and then adds a cluster at the
+centre of any group of cells that lies beyond 90% of a kind's reach, to
+allow for detailed placement. The spares are fixed, so that detailed
+placement moves the logic around them, tied low and marked so that no repair
+touches them; their clock pins sit on the tie net, so the tree builder sees
+no spare sink. The stage checks every spare's sites and ties and stops on a
+fault. The repair and clock buffers that later stages add can land beyond
+reach, so ``make spare-coverage-2.0`` gives the cells beyond reach on the
+final layout as a figure and names them.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 90 MHz grade of the block: release 1.2's function, ports
+and abstract in a new layout, signed off at ``core_clk`` 11.111 ns as the
+level ``cringle_sm_90``. It serves a camera pair at 2048 x 1536 and 144
+frames/s, which leaves 407 cycles a row at 90 MHz. Release 1.2 stays the
+75 MHz part. Every other limit is release 1.2's, and the row figures in
+cycles are unchanged: 284 cycles a row (3.16 us) and 581 cycles of latency
+(6.46 us) against 300 and 640.
+
+Its sources are release 1.2's with ``eco/release_2_0.patch``, in
+``build/src_2_0``. The patch changes ``rtl/`` alone and only the logic
+between registers:
+
+- In the band array the odd cell compares its own match and occlusion with
+  each of the even cells' three penalty candidates, and the upper pair's
+  candidates with this pair's, while the even cells compare their own. The
+  even cells' win signals then select the results, so the pair has one
+  compare and one select fewer in series.
+- In each bucketer the next ``ready`` is formed for each way that the beat
+  can go, and the stream inputs only select it.
+
+No register is added, moved or removed, so every port keeps release 1.2's
+cycle behaviour and nothing is retimed. ``make rtl-equivalence`` proves the
+RTL equal to release 1.2's: release 2.0's RTL is synthesized, and that
+netlist is proved equal to both RTLs with every register paired, while the
+two syntheses' register records must agree bit by bit and by name.
+
+The layout runs release 1.0's stage scripts in ``build/flow_2_0`` with its
+own settings: release 2.0's netlist, the constraints
+``constraints/cringle_sm_90_func.sdc`` (release 1.x's with ``core_clk`` at
+11.111 ns) and ``constraints/cringle_sm_shift.sdc``, the stage table
+``tech/stage_margins_2_0.csv``, and a spare-cell stage ahead of detailed
+placement (Spare cells). The floorplan, macro places and orientations, pins,
+pin order and power grid come from the same scripts, so the abstract is
+release 1.2's, and the sign-off's frozen check holds the pins, their order
+and the outline against release 1.2's final DEF. ``make final-2.0`` builds
+the layout and ``make signoff`` signs it off with
+``signoff/cringle_sm_90.toml``.
+
 History
 -------
 
@@ -1219,6 +1337,8 @@ release  change
          and ``occlusion_penalty`` (24 to 20); no other change of function
 1.2      three flip-flops in every synchronizer; the ports move by one edge of the
          receiving clock (Clocks and resets); no other change of function
+2.0      the 90 MHz grade: ``core_clk`` at 11.111 ns in a new layout with release 1.2's
+         abstract; logic restructured, no change of function (Release 2.0)
 =======  ===============================================================================
 
 Release 1.1 changes the power-up defaults because the product's camera pair

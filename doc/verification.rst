@@ -167,6 +167,78 @@ they guard the state after a reset rather than the depth. The latency of
 ``frame_misaligned`` is not checked exactly, since its set time is internal;
 the two overflow flags are.
 
+Release 2.0 at 90 MHz
+---------------------
+
+Release 2.0 keeps release 1.2's function, so its bench is release 1.2's as
+released, run at 11.111 ns. Its RTL differs from release 1.2's in logic
+alone, and ``make rtl-equivalence`` proves the two equal with every register
+paired (Cringle-SM specification, Release 2.0).
+
+At 11.111 ns every ring edge of the bench lands on a core edge or a few
+picoseconds after it, so the handshake and reset runs see a single phase
+between the clocks. The bench turns the period into whole picoseconds with
+one rounding too many, so 11.111 ns runs as 11.112 ns and the ring edges
+drift 8 ps earlier each ring period, about 3 ns over a whole run. Two further
+benches in the 2.0 sign-off configuration walk the phase:
+
+- The locked bench's ``config`` and ``resets`` runs at 11.05 and 11.17 ns,
+  whose ring edges drift through the whole core period in opposite
+  directions, 0.5 ns a ring period. A second ``+period_ns`` ahead of the one
+  that the sign-off command appends takes effect, since both simulators
+  return the first match.
+- ``tests/bench/ring_phase_tb.sv`` places each ring edge where it is needed
+  in the core period (1 ps after a core edge, half a period, 1 ps before) and
+  checks every window of the specification in each place.
+
+The phase bench measured the same windows at 11.111, 11.05, 11.17 and
+13.333 ns and in both simulators:
+
+==========================================  ===================================================================
+window                                      measured
+==========================================  ===================================================================
+stream ports after ``core_rst_n`` rises     TREADY and TVALID low at core edges 1 to 4, first beat at edge 5,
+                                            for 77 release times in the core period
+second update after a taken one             taken at ring edge 1, dropped at 2 to 8, taken at 9 and 10, with
+                                            the request 1 ps, half a period and 1 ps before a core edge
+update resent after the core reset          taken up to ring edge 4, dropped 5 to 11, taken at 12; one edge
+                                            later when the ring edge falls on or 1 ps before core edge 4
+request after ``core_rst_n`` falls          still rises at ring edges 1 to 3, never from 4, for falls 1 ps,
+                                            50 ns and 99.999 ns before a ring edge
+ring controls after ``ring_rst_n`` rises    ignored at ring edges 1 to 4, acted on from 5; a capture at 5 reads
+                                            the reset values; the reset values' request rises at edge 7
+status flag to a ring capture               set one core edge after the accepting edge; captures at the first 3
+                                            ring edges after it read 0, from the 4th read 1
+==========================================  ===================================================================
+
+Where a ring edge falls exactly on a core edge both simulators take the
+signal as not yet seen, and the phase bench accepts either outcome there,
+since the hardware may resolve either way. Every check of the phase bench
+failed on at least one of eight broken copies of release 1.2's RTL (not kept
+in the project): acknowledge ignored, status not synchronized, request not
+waiting for the core's ready, a two-stage reset synchronizer, no reset load,
+TREADY high in reset, TVALID reset high, and release 1.1's RTL. A late
+resolving first stage is not simulated, so the extra edge that it can add to
+each window is stated, not tested. The extra benches count for coverage and
+mutants but not in a release run, whose verdict rests on the locked bench.
+
+Release 2.0's RTL draws its own mutants, since its band cells differ. In
+R16 the locked bench alone caught 26 of 30 and 15 of 20, at the bars, with
+99.7% of lines and 99.1% of branches covered. Four survivors were met in
+release 1.2's draw as well (the backtrace's ``unit_busy``, the left queue's
+write pointer, the array clock gate's test enable and the slot -1 source).
+Five sit in the new cross compares of the odd band cells. The random run's
+fifth seed catches one of them (an odd cell's doubled penalty inverted in its
+own occlusion sum), and the 2.0 configuration's extra bench runs that seed.
+The other four hold one compare of the cross product true
+(``own_occlusion <= lower_occlusion_penalty`` in pairs 6 and 8,
+``upper_occlusion_wins`` in pair 11's occlusion against skip, and
+``match <= upper_skip_penalty`` in pair 12). Each changes the result only
+when the neighbouring even cell chose that candidate and the odd cell's own
+sum falls between the two sums that the mutant confuses; no seed of the
+random run from 3 to 44 reached one, and no proof shows them equivalent, so
+they stay listed as survivors.
+
 Coverage and mutants
 --------------------
 
@@ -428,3 +500,9 @@ Not checked
   leaves the 200 worst endpoints 0.165 ns pessimistic on average and at most
   0.338 ns off their extracted slack in R07, against the limit of 0.4 ns. The
   flow has no setting that removes this part (R07).
+- Release 2.0: four survivors of its mutant draw in the odd band cells'
+  cross compares are reached by no test and have no proof (Release 2.0 at
+  90 MHz). Its spare cells leave 9 repair and clock buffers beyond a kind's
+  reach, which the tree and repairs placed after the spares were laid.
+  Synthesis estimates its wires with release 1.0's fitted values, while
+  the layout of release 2.0 uses its own fit.

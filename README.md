@@ -6,10 +6,75 @@ takes rectified left and right edge points from the stereo front-end on two
 program over a band of 27 right points for every left point, and returns
 subpixel disparities on a 48-bit AXI4-Stream port. The block `cringle_sm` is
 one flat level on sky130_fd_sc_hd with six sky130_sram_2kbyte_1rw1r_32x512_8
-macros, clocked at 75 MHz (ss, 1.60 V, 100 C). Configuration and status sit on
-a serial register ring in a 10 MHz clock domain. The current release is 1.2.
+macros. Configuration and status sit on a serial register ring in a 10 MHz
+clock domain. The current release is 2.0, the 90 MHz grade (`core_clk` at
+11.111 ns, ss, 1.60 V, 100 C); release 1.2 stays the 75 MHz part.
 
-![Routed layout](runs/layout.png)
+![Routed layout of release 2.0](runs/layout.png)
+
+## Release 2.0
+
+Release 2.0 is a new tapeout of the block for a camera pair at 2048 x 1536
+and 144 frames/s, which leaves 407 cycles a row at 90 MHz. It has release
+1.2's function cycle for cycle, release 1.2's abstract (outline, pins, pin
+order, macros and grid), so that it takes 1.2's place in the chip, and new
+base layers. Its RTL is release 1.2's with `eco/release_2_0.patch`, which
+restructures the band cells' compares and the bucketers' `ready` and moves
+no register; `make rtl-equivalence` proves it equal to release 1.2's. Its
+layout is release 1.0's stage scripts run at 11.111 ns in `build/flow_2_0`,
+with spare clusters laid before detailed placement, release 2.0's own stage
+margins and wire RC fit, and a routed ECO stage. Its release commit is
+`2d5b2d3`. The figures come from layout D of R15, on which the whole
+sign-off run of level `cringle_sm_90` ended in **SIGNOFF PASS** (R16); the
+release run (R17) rebuilt it from a clean clone. `doc/integration.rst`
+(Release 2.0) says what changed for the integrator.
+
+| target | limit | release 2.0 | release 1.2 | run |
+|---|---|---|---|---|
+| core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | slack >= 0 | +0.444 ns at 11.111 ns | +1.767 ns at 13.333 ns | R16 / R11 sign-off |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.120 ns | +0.072 ns | R16 / R11 sign-off |
+| scan shift at 25 MHz | slack >= 0 | +16.18 ns setup, +0.120 ns hold | +15.63 ns, +0.072 ns | R16 / R11 sign-off |
+| every stage within its own margin | 0 misses | 0 misses (margins 1.0, 0.6, 0.4, 0.35, 0.1 ns) | 0 (R06) | R16 `make stage-margins` |
+| global-route capacitance against extraction | within 10% a layer | worst met4 -3.0% | worst met4 -7.5% (R07) | R15 `make rc-correlation` |
+| slack of the 200 worst endpoints | within 0.4 ns of extraction | 0.319 ns | 0.338 ns (R07) | R15 `make rc-correlation` |
+| function | release 1.2's, cycle for cycle | RTL proved equal, 7,338 registers paired; locked bench passes at 11.111 ns | - | R14 `make rtl-equivalence`, R16 bench |
+| abstract | release 1.2's | frozen check: pins, pin order, outline kept; LEF pins and obstructions equal | - | R16 sign-off, `make compare-views` |
+| port registers | within the clock check's window | clocks check passes; port skew 0.129 ns | passes | R16 sign-off |
+| row interval, full rows back to back | <= 300 cycles | 284 cycles (3.16 us) | 284 cycles | R16 bench |
+| row latency, last point in to last match out | <= 640 cycles | 581 cycles (6.46 us) | 581 cycles | R16 bench |
+| size | at most 72,000 cells | 40,095 synthesized | 35,843 | R16 sign-off |
+| static IR drop per rail, 3.6 mW per SRAM | <= 3% | 0.31% (estimate) | 0.25% | R16 / R11 sign-off |
+| power at the workload | a figure | 100.6 mW (estimate) | 82.8 mW | R16 / R11 sign-off |
+| SRAM clock no earlier than its capture registers | lead <= 0 | -0.070 ns | -0.097 ns | R15 final stage |
+| scan chains | 8 in core_clk, 1 in ring_clk | 9 of 9 shift correctly (903 each, 109) | 9 of 9 | R16 own checks |
+| control outputs after reset | never unknown | 0 unknown, RTL and netlist | 0 | R16 own checks |
+| spare cells | release 1.1's mix and grid, reach as a figure | 242 clusters, 3,388 cells; 9 of 56,097 logic cells beyond a kind's reach | 228 clusters | R15 `make spare-coverage-2.0` |
+| DRC (KLayout deck), LVS, antennas | clean | 0 markers, pass, pass | same | R16 sign-off |
+| hand-off views read back | no error, ports and supplies alike | pass | pass | R16 `make views` |
+| coverage of lines and branches | >= 90% | 99.7% and 99.1% | 99.7%, 99.0% | R16 sign-off |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 (locked bench alone) | 27, 18 | R16 sign-off |
+
+Power and static drop rest on the SRAMs' typical-only view and are
+estimates. The handshake and reset runs also ran at 11.05 and 11.17 ns, and
+a phase bench walked the ring edges through the core period; the windows
+they show are those of release 1.2 (`doc/verification.rst`, Release 2.0 at
+90 MHz).
+
+Open, and listed in `doc/verification.rst`: four survivors of release 2.0's
+mutant draw in the new cross compares (no random seed from 3 to 44 reaches
+them, and no proof shows them equivalent), besides the earlier ones; 9 repair
+and clock buffers beyond a spare kind's reach, since the spares are laid
+before the tree; metastability is not simulated; the `frame_misaligned`
+latency is not checked exactly; glitch power is left out; the SRAM paths,
+power and drop rest on a typical-only view; the density rules were not run
+and the block ships without metal fill; synthesis keeps release 1.0's wire
+values.
+
+## RTL freeze of release 2.0
+
+Release 2.0's RTL froze at commit `6278799`, once its trial layout met every
+stage's margin (R15, layout B). A later change of `eco/release_2_0.patch`
+needs a reason from a report, a review or a failing test.
 
 ## Release 1.2
 
@@ -87,12 +152,17 @@ release before it (specification, Engineering change).
 
 | release | commit | what changed | layout | sign-off |
 |---|---|---|---|---|
-| 1.2 | `ced569f` | three-flop synchronizers, metal only | R11, `make eco-1.2` on 1.1's final database | `make signoff` (`signoff/cringle_sm_1_2.toml`) |
+| 2.0 | `2d5b2d3` | the 90 MHz grade: logic restructured, new layout with 1.2's abstract | R15 layout D, `make final-2.0` in `build/flow_2_0` | `make signoff` (`signoff/cringle_sm_90.toml`) |
+| 1.2 | `ced569f` | three-flop synchronizers, metal only | R11, `make eco-1.2` on 1.1's final database | `make signoff RELEASE=1.2` (`signoff/cringle_sm_1_2.toml`) |
 | 1.1 | `6f4e317` | reset values 96, 3, 20; 228 spare clusters | R09, `make eco-1.1` on 1.0's final database | `make signoff RELEASE=1.1` (`signoff/cringle_sm_1_1.toml`) |
 | 1.0 | `f2579b4` | first release | R07, `make final` | `make signoff RELEASE=1.0` (`signoff/cringle_sm.toml`) |
 
-Release 1.1's layout is R09's byte for byte and release 1.0's R07's
-(`runs/release_1_1.sha256`, `runs/release_1_0.sha256`).
+Release 2.0 is not an engineering change: its sources are release 1.2's
+with `eco/release_2_0.patch` in `build/src_2_0`, and its layout is a new run
+of the same stage scripts with its own settings (specification, Release
+2.0). Release 1.2's layout is R11's byte for byte, 1.1's R09's and 1.0's
+R07's (`runs/release_1_2.sha256`, `runs/release_1_1.sha256`,
+`runs/release_1_0.sha256`).
 
 ## RTL freeze
 
@@ -129,19 +199,21 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests; `signoff run` on the lock, design
-description, testbench, coverage and mutants of release 1.0; release 1.0's
-flow through global placement and scan stitching; the flow log check (no
-unconstrained endpoint, no constraint that matches nothing, no unconnected
-supply, no illegal macro); the equivalence proof of the stitched netlist
-against the RTL; `signoff run --early` on the placed layout; the floorplan
-and scan target check; the scan shift simulation; the reset X check; the
-patched sources of releases 1.1 and 1.2 and their model tests; release 1.1's
-bench, and release 1.2's bench, coverage and mutants; release 1.0's and 1.1's
-routed layouts, checked against their digests, and the release 1.2 change on
-them; the spare cells' reach in release 1.1; and the scan shift and reset X
-checks on the netlists of releases 1.1 and 1.2. It ends with a line
-`N passed, N failed`.
+It runs the reference model's tests and those of the patched sources of
+releases 1.1, 1.2 and 2.0; `signoff run` on the lock, design description,
+testbench, coverage and mutants of release 2.0 (`cringle_sm_90`);
+`make rtl-equivalence` (release 2.0's RTL against release 1.2's); release
+2.0's flow through global placement, scan stitching and its spare cells; the
+flow log check (no unconstrained endpoint, no constraint that matches
+nothing, no unconnected supply, no illegal macro); the equivalence proof of
+the stitched netlist against release 2.0's RTL; `signoff run --early` on the
+placed layout; the floorplan and scan target check; the scan shift
+simulation; the reset X check; and the design and bench of releases 1.1 and
+1.2. It ends with a line `N passed, N failed`. The routed layouts, the whole
+sign-off run and the rebuilds of releases 1.0, 1.1 and 1.2 to their digests
+(`make start-check`, `start-check-1.1`, `start-check-1.2`) run in
+`make signoff`, outside CI; `make signoff RELEASE=1.2`, `1.1` or `1.0` signs
+off a 75 MHz release.
 
 Other targets:
 
@@ -151,8 +223,13 @@ Other targets:
 | `make place` | floorplan to detailed placement in `build/flow` |
 | `make route` | clock tree, global and detailed routing |
 | `make final` | final database, DEF, netlist, SPEF per corner, GDS and picture |
-| `make views` | hand-off views of the release in `build/views_1_2` (`RELEASE=1.1` or `1.0` for the others): GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, each read back |
-| `make sources` | releases 1.1 and 1.2's RTL, bench, model and cases in `build/src_1_1` and `build/src_1_2` |
+| `make views` | hand-off views of the release in `build/views_2_0` (`RELEASE=1.2`, `1.1` or `1.0` for the others): GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, each read back |
+| `make sources` | releases 1.1, 1.2 and 2.0's RTL, bench, model and cases in `build/src_1_1`, `build/src_1_2` and `build/src_2_0` |
+| `make synth-2.0`, `make place-2.0`, `make route-2.0`, `make final-2.0` | release 2.0's netlist and layout stages in `build/synth_2_0` and `build/flow_2_0` |
+| `make rtl-equivalence` | release 2.0's RTL proved equal to release 1.2's, registers paired |
+| `make timing-classes` | worst slack of each path class at every stage of release 2.0 (`CLASSES_OF=1.2`: release 1.2 at 90 MHz, R13) |
+| `make spare-coverage-2.0` | spare reach on release 2.0's final layout, as a figure |
+| `make start-check-1.2` | release 1.2's rebuilt netlist and DEF against `runs/release_1_2.sha256` |
 | `make synth-1.1`, `make synth-1.2` | their netlists in `build/synth_1_1` and `build/synth_1_2` |
 | `make eco-1.1` | release 1.1: the change on release 1.0's final layout, in `build/eco_1_1` |
 | `make eco-1.2` | release 1.2: the metal-only change on release 1.1's final layout, in `build/eco_1_2` |
@@ -161,8 +238,8 @@ Other targets:
 | `make clock-sink-shift` | arrival shift and hold of every sink on the clock leaf nets that release 1.2 loaded |
 | `make masks` | the layers whose shapes differ between release 1.1's and 1.2's GDS |
 | `make spare-coverage`, `make spare-reach-left` | every logic cell within reach of a spare of each kind in release 1.1; the cells that lost a kind in release 1.2 |
-| `make compare-views` | the release's views against the release before it |
-| `make signoff` | release 1.2 from a clean checkout (release 1.0, the 1.1 change, the 1.2 change), the sign-off command and the project's own checks; `RELEASE=1.1` or `RELEASE=1.0` signs those off instead |
+| `make compare-views` | the release's views against the release before it; release 2.0's LEF pins and obstructions must equal release 1.2's |
+| `make signoff` | release 2.0 from a clean checkout, releases 1.0, 1.1 and 1.2 rebuilt to their digests, the sign-off command and the project's own checks; `RELEASE=1.2`, `1.1` or `1.0` signs those off instead |
 | `make mutant-proofs` | the proofs behind two surviving mutants, each also run on a broken copy (outside CI) |
 | `make spare-picture` | `runs/spare_cells.png`, the spare cells on release 1.1's final layout |
 | `make layout-picture` | the picture at the top of this page, `runs/layout.png`, from the final layout |
