@@ -419,6 +419,7 @@ RELEASE_MARGINS := $(MARGINS)
 RELEASE_FUNC_SDC := $(FUNC_SDC)
 RELEASE_RC_TABLE := tech/rc_fitted.csv
 RELEASE_RC_TCL :=
+RELEASE_START :=
 ifeq ($(RELEASE),1.0)
 RELEASE_DIR := $(FLOW_DIR)
 RELEASE_CONFIG := signoff/cringle_sm.toml
@@ -430,18 +431,21 @@ RELEASE_CONFIG := signoff/cringle_sm_1_1.toml
 RELEASE_RTL := $(SRC_1_1)/rtl
 RELEASE_NETLIST := $(NETLIST_1_1)
 PREVIOUS_RELEASE := 1.0
+RELEASE_START := $(FLOW_DIR)/final.def
 else ifeq ($(RELEASE),1.2)
 RELEASE_DIR := $(ECO_1_2_DIR)
 RELEASE_CONFIG := signoff/cringle_sm_1_2.toml
 RELEASE_RTL := $(SRC_1_2)/rtl
 RELEASE_NETLIST := $(NETLIST_1_2)
 PREVIOUS_RELEASE := 1.1
+RELEASE_START := $(ECO_1_1_DIR)/final.def
 else ifeq ($(RELEASE),2.0)
 RELEASE_DIR := $(FLOW_2_0_DIR)
 RELEASE_CONFIG := signoff/cringle_sm_90.toml
 RELEASE_RTL := $(SRC_2_0)/rtl
 RELEASE_NETLIST := $(NETLIST_2_0)
 PREVIOUS_RELEASE := 1.2
+RELEASE_START := $(ECO_1_2_DIR)/final.def
 RELEASE_FLOW_DIR := $(FLOW_2_0_DIR)
 RELEASE_SYNTH_DIR := $(SYNTH_2_0_DIR)
 RELEASE_MARGINS := $(MARGINS_2_0)
@@ -604,7 +608,8 @@ signoff: $(RELEASE_DIR)/final.def views
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	echo "signoff: release $(RELEASE), own checks and sign-off command finished with status $$status"; exit $$status
 
-signoff-run: $(RELEASE_DIR)/final.def $(RELEASE_NETLIST) sources
+# The frozen check compares the layout with the start that its configuration names.
+signoff-run: $(RELEASE_DIR)/final.def $(RELEASE_NETLIST) $(RELEASE_START) sources
 	signoff run $(RELEASE_CONFIG) -j $(THREADS) 2>&1 | tee $(BUILD)/signoff_$(RELEASE).log; \
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$(RELEASE).log
 
