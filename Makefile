@@ -729,6 +729,11 @@ mutant-proofs:
 start-check-1.2: $(ECO_1_2_DIR)/final.def $(NETLIST_1_2)
 	sha256sum -c runs/release_1_2.sha256
 
+# Release 2.0's netlist and layout, the start of any 2.x change
+.PHONY: start-check-2.0
+start-check-2.0: $(FLOW_2_0_DIR)/final.def $(NETLIST_2_0)
+	sha256sum -c runs/release_2_0.sha256
+
 # The spares are laid down before the tree and the repairs, whose new buffers can land
 # beyond reach, so release 2.0's final layout gives its reach as a figure.
 spare-coverage-2.0: $(FLOW_2_0_DIR)/final.def $(SPARE_REACH)
