@@ -26,6 +26,7 @@ R14    f558b6c   sign-off (A)     +0.338    0      +0.118    n/a       0        
 R15    6278799   final (B)        +0.528    0      +0.127    n/a       0           n/a
 R15    9c1cf88   sign-off (D)     +0.444    0      +0.119    n/a       0           541,940
 R16    4ab4a99   sign-off (D)     +0.444    0      +0.120    n/a       0           542,260
+R17    04ad213   release          +0.444    0      +0.120    n/a       0           542,260
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
@@ -46,16 +47,16 @@ release 1.0 off on its own again. R11 is release 1.2, a metal-only change on
 R09's layout that uses its spare cells, so its area is R09's. R12 is
 release 1.2's release run, which rebuilt R11 from a clean clone, passed its
 release bars and signed releases 1.1 and 1.0 off on their own again.
-R13 to R16 are release 2.0, the 90 MHz grade, all timed at 11.111 ns. R13
-times release 1.2's layout at 90 MHz by the flow's own timing. R14 is
-release 1.2's RTL synthesized again and laid out at 11.111 ns (layout A),
-whose sign-off run failed only ``record``; R15's rows are layout B (release
-2.0's RTL of ``6278799`` with release 1.x's stage margins, flow figures)
-and layout D, whose first sign-off run failed
-``electrical`` on three SRAM clock pins; R16 is layout D after the routed
-ECO, signed off. The global router of release 2.0's flow reports the
-overflow that it routes again in its last pass and no final count, so
-those rows give none; none of the layouts left a router violation.
+R13 to R17 are release 2.0, the 90 MHz grade, all timed at 11.111 ns. R13
+times release 1.2's layout at 90 MHz by the flow's own timing. R14 is release
+1.2's RTL synthesized again and laid out at 11.111 ns (layout A), whose sign-
+off run failed only ``record``; R15's rows are layout B (release 2.0's RTL of
+``6278799`` with release 1.x's stage margins, flow figures) and layout D,
+whose first sign-off run failed ``electrical`` on three SRAM clock pins; R16
+is layout D after the routed ECO, signed off, and R17 its release run from a
+clean clone. The global router of release 2.0's flow reports the overflow
+that it routes again in its last pass and no final count, so those rows give
+none; none of the layouts left a router violation.
 
 Records:
 
@@ -75,3 +76,4 @@ Records:
 - R14 RTL for 90 MHz
 - R15 Release 2.0 layout
 - R16 Release 2.0 sign-off
+- R17 Release 2.0 run

@@ -24,9 +24,9 @@ no register; `make rtl-equivalence` proves it equal to release 1.2's. Its
 layout is release 1.0's stage scripts run at 11.111 ns in `build/flow_2_0`,
 with spare clusters laid before detailed placement, release 2.0's own stage
 margins and wire RC fit, and a routed ECO stage. Its release commit is
-`2d5b2d3`. The figures come from layout D of R15, on which the whole
+`04ad213`. The figures come from layout D of R15, on which the whole
 sign-off run of level `cringle_sm_90` ended in **SIGNOFF PASS** (R16); the
-release run (R17) rebuilt it from a clean clone. `doc/integration.rst`
+release run (R17) rebuilt it byte for byte from a clean clone, where `make signoff` and `signoff run --release` ended in **SIGNOFF PASS**, and so did `make signoff RELEASE=1.2`. `doc/integration.rst`
 (Release 2.0) says what changed for the integrator.
 
 | target | limit | release 2.0 | release 1.2 | run |
@@ -152,7 +152,7 @@ release before it (specification, Engineering change).
 
 | release | commit | what changed | layout | sign-off |
 |---|---|---|---|---|
-| 2.0 | `2d5b2d3` | the 90 MHz grade: logic restructured, new layout with 1.2's abstract | R15 layout D, `make final-2.0` in `build/flow_2_0` | `make signoff` (`signoff/cringle_sm_90.toml`) |
+| 2.0 | `04ad213` | the 90 MHz grade: logic restructured, new layout with 1.2's abstract | R15 layout D, `make final-2.0` in `build/flow_2_0` | `make signoff` (`signoff/cringle_sm_90.toml`) |
 | 1.2 | `ced569f` | three-flop synchronizers, metal only | R11, `make eco-1.2` on 1.1's final database | `make signoff RELEASE=1.2` (`signoff/cringle_sm_1_2.toml`) |
 | 1.1 | `6f4e317` | reset values 96, 3, 20; 228 spare clusters | R09, `make eco-1.1` on 1.0's final database | `make signoff RELEASE=1.1` (`signoff/cringle_sm_1_1.toml`) |
 | 1.0 | `f2579b4` | first release | R07, `make final` | `make signoff RELEASE=1.0` (`signoff/cringle_sm.toml`) |
