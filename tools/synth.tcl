@@ -31,7 +31,7 @@ read_liberty $sram_liberty
 read_lef -tech $tech_lef
 read_lef -library $cell_lef
 read_lef -library $sram_lef
-source $tech_dir/rc.tcl
+source [setting RC_TCL $tech_dir/rc.tcl]
 
 # Bar cells
 set_dont_use [concat $dont_use_cells $dont_use_synthesis_cells]
