@@ -72,14 +72,24 @@ MARGINS_2_0 := tech/stage_margins_2_0.csv
 SYNTH_2_0_DIR := $(BUILD)/synth_2_0
 NETLIST_2_0 := $(SYNTH_2_0_DIR)/cringle_sm.v
 
-# $(call synthesis,folder,RTL files,inputs,constraints,stage table)
+# Release 2.1 is the 90 MHz grade's power recovery: release 2.0's function, with clock
+# gates on the SRAM ports and on idle register groups (eco/release_2_1.patch), and
+# synthesis reading the wire values of the fit that its layout uses
+MARGINS_2_1 := $(MARGINS_2_0)
+RC_2_1_TABLE := tech/rc_fitted_2_0.csv
+RC_2_1_TCL := $(TECH_DIR)/rc_2_0.tcl
+SYNTH_2_1_DIR := $(BUILD)/synth_2_1
+NETLIST_2_1 := $(SYNTH_2_1_DIR)/cringle_sm.v
+
+# $(call synthesis,folder,RTL files,inputs,constraints,stage table,settings)
+# Settings are extra environment entries, such as RC_TCL for a release's own wire fit.
 define synthesis
 $(1)/synth.stamp: $(TECH_DIR)/setup.tcl $(3) FORCE
-	$$(call stamp,$(2) tools/synth.tcl $(4) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,synthesis,$(5)) band=$(BAND) $$(SYNTHESIS_VERSION))
+	$$(call stamp,$(2) tools/synth.tcl $(4) $(SDC_HELPER) $(TECH_FILES),margin=$$(call margin,synthesis,$(5)) band=$(BAND) $(6) $$(SYNTHESIS_VERSION))
 
 $(1)/cringle_sm.v: $(1)/synth.stamp
 	@echo "synth: $(1), margin $$(call margin,synthesis,$(5)) ns, $(THREADS) threads"
-	env TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(1) SDC=$(4) RTL_FILES="$(2)" BAND=$(BAND) \
+	env TECH_DIR=$(TECH_DIR) SYNTH_DIR=$(1) SDC=$(4) RTL_FILES="$(2)" BAND=$(BAND) $(6) \
 	  STAGE_MARGIN_NS=$$(call margin,synthesis,$(5)) THREADS=$(THREADS) \
 	  $$(SYNTHESIZE) 2>&1 | tee $(1)/synth.log | grep -E '^synth:|FLOW-04|ERROR'
 	test -s $$@
@@ -98,6 +108,8 @@ SRC_2_0 := $(BUILD)/src_2_0
 RTL_1_1 := $(patsubst rtl/%,$(SRC_1_1)/rtl/%,$(RTL))
 RTL_1_2 := $(patsubst rtl/%,$(SRC_1_2)/rtl/%,$(RTL))
 RTL_2_0 := $(patsubst rtl/%,$(SRC_2_0)/rtl/%,$(RTL))
+SRC_2_1 := $(BUILD)/src_2_1
+RTL_2_1 := $(patsubst rtl/%,$(SRC_2_1)/rtl/%,$(RTL))
 
 # $(call release_source,folder,patches)
 define release_source
@@ -116,25 +128,29 @@ endef
 $(eval $(call release_source,$(SRC_1_1),eco/release_1_1.patch))
 $(eval $(call release_source,$(SRC_1_2),eco/release_1_1.patch eco/release_1_2.patch))
 $(eval $(call release_source,$(SRC_2_0),eco/release_1_1.patch eco/release_1_2.patch eco/release_2_0.patch))
+$(eval $(call release_source,$(SRC_2_1),eco/release_1_1.patch eco/release_1_2.patch eco/release_2_0.patch eco/release_2_1.patch))
 
 .PHONY: sources
-sources: $(SRC_1_1)/copied $(SRC_1_2)/copied $(SRC_2_0)/copied
+sources: $(SRC_1_1)/copied $(SRC_1_2)/copied $(SRC_2_0)/copied $(if $(wildcard eco/release_2_1.patch),$(SRC_2_1)/copied)
 
 $(RTL_1_1): $(SRC_1_1)/copied
 $(RTL_1_2): $(SRC_1_2)/copied
 $(RTL_2_0): $(SRC_2_0)/copied
+$(RTL_2_1): $(SRC_2_1)/copied
 
 $(eval $(call synthesis,$(SYNTH_DIR),$(RTL),,$(FUNC_SDC),$(MARGINS)))
 $(eval $(call synthesis,$(SYNTH_1_1_DIR),$(RTL_1_1),$(SRC_1_1)/copied,$(FUNC_SDC),$(MARGINS)))
 $(eval $(call synthesis,$(SYNTH_1_2_DIR),$(RTL_1_2),$(SRC_1_2)/copied,$(FUNC_SDC),$(MARGINS)))
 $(eval $(call synthesis,$(SYNTH_2_0_DIR),$(RTL_2_0),$(SRC_2_0)/copied,$(FUNC_90_SDC),$(MARGINS_2_0)))
+$(eval $(call synthesis,$(SYNTH_2_1_DIR),$(RTL_2_1),$(SRC_2_1)/copied $(RC_2_1_TCL),$(FUNC_90_SDC),$(MARGINS_2_1),RC_TCL=$(RC_2_1_TCL)))
 
 synth: $(NETLIST)
 
-.PHONY: synth-1.1 synth-1.2 synth-2.0
+.PHONY: synth-1.1 synth-1.2 synth-2.0 synth-2.1
 synth-1.1: $(NETLIST_1_1)
 synth-1.2: $(NETLIST_1_2)
 synth-2.0: $(NETLIST_2_0)
+synth-2.1: $(NETLIST_2_1)
 
 # Layout stages
 # Each stage script runs from the repository's root and saves $(FLOW_DIR)/STAGE.odb.
@@ -143,7 +159,7 @@ LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_
 ROUTE_STAGES := clock_tree global_route detailed_route
 ROUTE_SHARED := $(FLOW_SCRIPTS)/route_common.tcl $(FLOW_SCRIPTS)/antenna_check.tcl scripts/check_sram_clock_order.py
 FINAL_SCRIPTS := $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/stream_gds.py
-FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) spares export eco views,$(FLOW_SCRIPTS)/$(stage).tcl) \
+FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) spares sram_gates export eco views,$(FLOW_SCRIPTS)/$(stage).tcl) \
   $(ROUTE_SHARED) $(FINAL_SCRIPTS), $(sort $(wildcard $(FLOW_SCRIPTS)/*.tcl $(FLOW_SCRIPTS)/*.py $(FLOW_SCRIPTS)/*.csv))) \
   $(LAYOUT_HOOKS)
 
@@ -197,10 +213,27 @@ $(eval $(call layout_stage,scan_stitch,$(FLOW_2_0_DIR)/global_place.odb,placemen
 $(eval $(call layout_stage,spares,$(FLOW_2_0_DIR)/scan_stitch.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
 $(eval $(call layout_stage,detail_place,$(FLOW_2_0_DIR)/spares.odb,placement,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
 
+# Release 2.1's settings
+# The SRAM ports' clock gates are moved beside their macros' clock pins after the
+# spares are laid down, and detailed placement starts from there.
+FLOW_2_1_DIR := $(BUILD)/flow_2_1
+FLOW_2_1_SETTINGS := DETAIL_PLACE_FROM=sram_gates RC_TCL=$(RC_2_1_TCL)
+FLOW_2_1_INPUTS := $(RC_2_1_TCL)
+
+$(eval $(call layout_stage,floorplan,$(NETLIST_2_1),placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
+$(eval $(call layout_stage,power_grid,$(FLOW_2_1_DIR)/floorplan.odb,placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
+$(eval $(call layout_stage,scan_swap,$(FLOW_2_1_DIR)/power_grid.odb,placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
+$(eval $(call layout_stage,global_place,$(FLOW_2_1_DIR)/scan_swap.odb,placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_2_1_DIR)/global_place.odb,placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
+$(eval $(call layout_stage,spares,$(FLOW_2_1_DIR)/scan_stitch.odb,placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
+$(eval $(call layout_stage,sram_gates,$(FLOW_2_1_DIR)/spares.odb,placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
+$(eval $(call layout_stage,detail_place,$(FLOW_2_1_DIR)/sram_gates.odb,placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
+
 place: $(FLOW_DIR)/detail_place.odb
 
-.PHONY: place-2.0 route-2.0 eco-2.0 final-2.0
+.PHONY: place-2.0 route-2.0 eco-2.0 final-2.0 place-2.1 route-2.1 eco-2.1 final-2.1
 place-2.0: $(FLOW_2_0_DIR)/detail_place.odb
+place-2.1: $(FLOW_2_1_DIR)/detail_place.odb
 
 # Clock tree and routing stages
 # These time both corners, and each checks the SRAM clock order on its own report.
@@ -223,15 +256,30 @@ $(eval $(call route_stage,clock_tree,detail_place,clock_tree,$(FLOW_2_0_DIR),$(N
 $(eval $(call route_stage,global_route,clock_tree,global_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
 $(eval $(call route_stage,detailed_route,global_route,detailed_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
 
+$(eval $(call route_stage,clock_tree,detail_place,clock_tree,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
+$(eval $(call route_stage,global_route,clock_tree,global_route,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
+$(eval $(call route_stage,detailed_route,global_route,detailed_route,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS) $(FLOW_2_1_DIR)/global_route_overflow.txt))
+
+# Detailed routing starts only from a global route that ends with no overflow,
+# read from the router's final congestion report in the stage's log
+$(FLOW_2_1_DIR)/global_route_overflow.txt: $(FLOW_2_1_DIR)/global_route.odb scripts/check_overflow.py
+	python3 scripts/check_overflow.py --self-test $(FLOW_2_1_DIR)/global_route.log > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	grep -v "self-test PASS" $@.new > $@ && rm -f $@.new
+	@cat $@
+
 route: $(FLOW_DIR)/detailed_route.odb
 route-2.0: $(FLOW_2_0_DIR)/detailed_route.odb
+route-2.1: $(FLOW_2_1_DIR)/detailed_route.odb
 
 # Routed-timing ECO, run only when the routed layout misses timing or a limit
 $(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
 $(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_2_0_DIR),$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
 
+$(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
+
 eco: $(FLOW_DIR)/eco.odb
 eco-2.0: $(FLOW_2_0_DIR)/eco.odb
+eco-2.1: $(FLOW_2_1_DIR)/eco.odb
 
 # Final layout: database, DEF, netlist, SPEF for each corner, GDS and picture
 # FINAL_FROM is the stage that it takes: detailed_route, or eco after an ECO.
@@ -266,6 +314,22 @@ $(FLOW_2_0_DIR)/final.def: $(FLOW_2_0_DIR)/final.stamp
 	test -s $@
 
 final-2.0: $(FLOW_2_0_DIR)/final.def
+
+# Release 2.1's final layout, from its routed layout or its ECO
+FINAL_2_1_FROM ?= eco
+FINAL_2_1_FILES := $(addprefix $(FLOW_2_1_DIR)/,final.odb final.gds cringle_sm_final.v \
+  final_slow.spef final_typical.spef final_fast.spef reports/final.png)
+
+$(FLOW_2_1_DIR)/final.stamp: $(FLOW_2_1_DIR)/$(FINAL_2_1_FROM).odb $(FLOW_2_1_INPUTS) FORCE
+	$(call stamp,$(FINAL_SCRIPTS) $(FLOW_SHARED) $(ROUTE_SHARED) $(FLOW_2_1_DIR)/$(FINAL_2_1_FROM).odb $(FUNC_90_SDC) $(SDC_HELPER) $(TECH_FILES) $(FLOW_2_1_INPUTS),from=$(FINAL_2_1_FROM) $(FLOW_2_1_SETTINGS) $(LAYOUT_VERSION))
+
+$(FLOW_2_1_DIR)/final.def: $(FLOW_2_1_DIR)/final.stamp
+	$(call run_layout,final,signoff,$(FLOW_SCRIPTS)/final.tcl,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),FINAL_STAGE=$(FINAL_2_1_FROM) $(FLOW_2_1_SETTINGS))
+	python3 scripts/check_sram_clock_order.py $(FLOW_2_1_DIR)/reports/final_sram_clock.rpt
+	for file in $(FINAL_2_1_FILES); do test -s $$file || { echo "final: $$file is missing"; exit 1; }; done
+	test -s $@
+
+final-2.1: $(FLOW_2_1_DIR)/final.def
 
 # Release 1.1 engineering change
 # The change starts from release 1.0's final layout. The registers whose next state
@@ -343,7 +407,7 @@ compare-views:
 	$(MAKE) --no-print-directory views RELEASE=$(PREVIOUS_RELEASE)
 	$(MAKE) --no-print-directory views RELEASE=$(RELEASE)
 	python3 scripts/compare_releases.py --old $(BUILD)/views_$(subst .,_,$(PREVIOUS_RELEASE)) --new $(VIEWS_DIR) \
-	  --report $(VIEWS_DIR)/compare_$(subst .,_,$(PREVIOUS_RELEASE)).rpt $(if $(filter 2.0,$(RELEASE)),--same-abstract)
+	  --report $(VIEWS_DIR)/compare_$(subst .,_,$(PREVIOUS_RELEASE)).rpt $(if $(filter 2.0 2.1,$(RELEASE)),--same-abstract)
 
 # Spare cells: reach of a metal-only change, coverage of the logic and a picture
 SPARE_REACH := $(ECO_1_1_DIR)/spare_reach.csv
@@ -408,11 +472,12 @@ masks: $(ECO_1_2_DIR)/final.def $(ECO_1_1_DIR)/final.def
 	@grep -q '^compare_gds_layers: .*layers differ' $(ECO_1_2_DIR)/reports/masks.rpt
 
 # Release
-# The release whose views are built and signed off: 2.0, the 90 MHz grade, by default,
-# or one of the 75 MHz releases (make signoff RELEASE=1.2, RELEASE=1.1, RELEASE=1.0).
-# A 1.x release's layout descends from release 1.0's flow, whose stages its own checks
-# read; release 2.0's from its own flow.
-RELEASE ?= 2.0
+# The release whose views are built and signed off: 2.1, the 90 MHz grade's power
+# recovery, by default, or release 2.0 (RELEASE=2.0) or one of the 75 MHz releases
+# (RELEASE=1.2, RELEASE=1.1, RELEASE=1.0). A 1.x release's layout descends from
+# release 1.0's flow, whose stages its own checks read; release 2.0's and 2.1's from
+# their own flows.
+RELEASE ?= 2.1
 RELEASE_FLOW_DIR := $(FLOW_DIR)
 RELEASE_SYNTH_DIR := $(SYNTH_DIR)
 RELEASE_MARGINS := $(MARGINS)
@@ -452,8 +517,21 @@ RELEASE_MARGINS := $(MARGINS_2_0)
 RELEASE_FUNC_SDC := $(FUNC_90_SDC)
 RELEASE_RC_TABLE := $(RC_2_0_TABLE)
 RELEASE_RC_TCL := $(RC_2_0_TCL)
+else ifeq ($(RELEASE),2.1)
+RELEASE_DIR := $(FLOW_2_1_DIR)
+RELEASE_CONFIG := signoff/cringle_sm_90_lp.toml
+RELEASE_RTL := $(SRC_2_1)/rtl
+RELEASE_NETLIST := $(NETLIST_2_1)
+PREVIOUS_RELEASE := 2.0
+RELEASE_START := $(FLOW_2_0_DIR)/final.def
+RELEASE_FLOW_DIR := $(FLOW_2_1_DIR)
+RELEASE_SYNTH_DIR := $(SYNTH_2_1_DIR)
+RELEASE_MARGINS := $(MARGINS_2_1)
+RELEASE_FUNC_SDC := $(FUNC_90_SDC)
+RELEASE_RC_TABLE := $(RC_2_1_TABLE)
+RELEASE_RC_TCL := $(RC_2_1_TCL)
 else
-$(error RELEASE is 2.0, 1.2, 1.1 or 1.0)
+$(error RELEASE is 2.1, 2.0, 1.2, 1.1 or 1.0)
 endif
 VIEWS_DIR := $(BUILD)/views_$(subst .,_,$(RELEASE))
 
@@ -531,29 +609,31 @@ endef
 
 $(eval $(call export_stage,$(FLOW_DIR),scan_stitch,$(NETLIST),$(FUNC_SDC),$(MARGINS),))
 $(eval $(call export_stage,$(FLOW_2_0_DIR),spares,$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
+$(eval $(call export_stage,$(FLOW_2_1_DIR),sram_gates,$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
 
-PLACED_DEF := $(FLOW_2_0_DIR)/cringle_sm_placed.def
-STITCHED_NETLIST := $(FLOW_2_0_DIR)/cringle_sm_stitched.v
-CI_LOGS := $(foreach stage,floorplan power_grid scan_swap global_place scan_stitch spares export,$(FLOW_2_0_DIR)/$(stage).log)
+# CI takes release 2.1's flow up to its spares and SRAM clock gates
+PLACED_DEF := $(FLOW_2_1_DIR)/cringle_sm_placed.def
+STITCHED_NETLIST := $(FLOW_2_1_DIR)/cringle_sm_stitched.v
+CI_LOGS := $(foreach stage,floorplan power_grid scan_swap global_place scan_stitch spares sram_gates export,$(FLOW_2_1_DIR)/$(stage).log)
 
 ci-flow: $(PLACED_DEF)
 
 ci-flow-log: $(PLACED_DEF)
-	$(FLOW_LOG_CHECK) --report $(FLOW_2_0_DIR)/reports/export_check_setup.rpt --final $(FLOW_2_0_DIR)/export.log \
+	$(FLOW_LOG_CHECK) --report $(FLOW_2_1_DIR)/reports/export_check_setup.rpt --final $(FLOW_2_1_DIR)/export.log \
 	  --spares spare_ $(CI_LOGS)
 
 ci-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --self-test --def $(PLACED_DEF) --netlist $(NETLIST_2_0)
+	python3 scripts/check_floorplan.py --self-test --def $(PLACED_DEF) --netlist $(NETLIST_2_1)
 
-# Equivalence of release 2.0's stitched netlist with its RTL
-equivalence: $(PLACED_DEF) $(NETLIST_2_0)
-	$(EQUIVALENCE_RUN) --netlist $(STITCHED_NETLIST) --stages $(SYNTH_2_0_DIR)/stages \
+# Equivalence of release 2.1's stitched netlist with its RTL
+equivalence: $(PLACED_DEF) $(NETLIST_2_1)
+	$(EQUIVALENCE_RUN) --netlist $(STITCHED_NETLIST) --stages $(SYNTH_2_1_DIR)/stages \
 	  --tech $(TECH_DIR) --out $(EQUIVALENCE_DIR) --threads $(THREADS) $(if $(BAND),--band $(BAND)) \
-	  $(RTL_2_0)
+	  $(RTL_2_1)
 
-# Early sign-off on release 2.0's placed layout
+# Early sign-off on release 2.1's placed layout
 early: $(PLACED_DEF)
-	signoff run signoff/cringle_sm_90.toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
+	signoff run signoff/cringle_sm_90_lp.toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # Continuous integration
 ci:
@@ -568,7 +648,7 @@ FORCE:
 # Both rerun with bad inputs made on the fly (--self-test), which must fail.
 CHECKS_DIR := $(BUILD)/own_checks
 SCAN_NETLIST ?= $(STITCHED_NETLIST)
-SCAN_REPORT ?= $(FLOW_2_0_DIR)/reports/scan_chains.rpt
+SCAN_REPORT ?= $(FLOW_2_1_DIR)/reports/scan_chains.rpt
 SIMULATE_TEMPLATE = $(call SIMULATE,{files},{top})
 
 .PHONY: scan-check x-check
@@ -579,9 +659,9 @@ scan-check: $(PLACED_DEF)
 
 # The netlist is simulated against the RTL of its own release.
 X_NETLIST ?= $(STITCHED_NETLIST)
-X_RTL ?= $(SRC_2_0)/rtl
+X_RTL ?= $(SRC_2_1)/rtl
 
-x-check: $(PLACED_DEF) $(RTL_2_0)
+x-check: $(PLACED_DEF) $(RTL_2_1)
 	python3 scripts/reset_x_check.py --netlist $(X_NETLIST) --rtl $(X_RTL) \
 	  --simulate '$(SIMULATE_TEMPLATE)' --out $(CHECKS_DIR)/xprop --self-test
 
@@ -598,6 +678,9 @@ OWN_CHECKS += start-check start-check-1.1 clock-sink-shift spare-reach-left mask
 endif
 ifeq ($(RELEASE),2.0)
 OWN_CHECKS += start-check start-check-1.1 start-check-1.2 spare-coverage-2.0 rtl-equivalence compare-views
+endif
+ifeq ($(RELEASE),2.1)
+OWN_CHECKS += start-check-2.0 spare-coverage-2.1 rtl-equivalence compare-views
 endif
 
 .PHONY: signoff signoff-run scan-check-final x-check-final $(OWN_CHECKS)
@@ -625,7 +708,7 @@ x-check-final: $(RELEASE_DIR)/final.def
 # Sign-off extracts with OpenRCX in OpenROAD, which reads the kit's rules as the
 # layout tool's own extraction does not, so the fit and the correlation take
 # OpenRCX's extraction of the final DEF.
-RC_DIR := $(BUILD)/rc_correlation$(if $(filter 2.0,$(RELEASE)),_2_0)
+RC_DIR := $(BUILD)/rc_correlation$(if $(filter 2.0 2.1,$(RELEASE)),_$(subst .,_,$(RELEASE)))
 RC_RULES_slow := max
 RC_RULES_fast := min
 RC_CORNERS := slow fast
@@ -684,6 +767,13 @@ rc-fit: $(RC_DIR)/global_route_endpoint_slack.csv $(RC_EXTRACTION)
 	python3 tech/fit_rc.py --layout $(RELEASE_FLOW_DIR)/final.def --extraction $(RC_DIR) \
 	  --estimate $(RC_DIR)/global_route_estimate_nets.csv --out $(RELEASE_RC_TABLE)
 
+# Final overflow of the release's global route, as a figure
+.PHONY: overflow-figure
+OWN_CHECKS += overflow-figure
+
+overflow-figure: $(RELEASE_FLOW_DIR)/global_route.odb
+	python3 scripts/check_overflow.py --self-test --figure $(RELEASE_FLOW_DIR)/global_route.log
+
 # Stage margins and layout figures of the run
 stage-margins: $(RELEASE_FLOW_DIR)/final.def
 	python3 scripts/check_stage_margins.py --self-test --margins $(RELEASE_MARGINS) --sdc $(RELEASE_FUNC_SDC) \
@@ -740,6 +830,11 @@ spare-coverage-2.0: $(FLOW_2_0_DIR)/final.def $(SPARE_REACH)
 	python3 scripts/spare_coverage.py --self-test --figure --def $(FLOW_2_0_DIR)/final.def --reach $(SPARE_REACH) \
 	  --report $(FLOW_2_0_DIR)/reports/spare_coverage.rpt
 
+.PHONY: spare-coverage-2.1
+spare-coverage-2.1: $(FLOW_2_1_DIR)/final.def $(SPARE_REACH)
+	python3 scripts/spare_coverage.py --self-test --figure --def $(FLOW_2_1_DIR)/final.def --reach $(SPARE_REACH) \
+	  --report $(FLOW_2_1_DIR)/reports/spare_coverage.rpt
+
 # Worst slack of each path class at every stage, with release 2.0's constraints
 # CLASSES_OF=1.2 times release 1.2's netlist, release 1.0's flow stages that its layout
 # descends from and its own final layout, with release 1.x's stage table; CLASSES_OF=2.0
@@ -793,8 +888,10 @@ timing-classes: $(CLASSES_NETLIST) $(CLASSES_FLOW)/detailed_route.odb $(CLASSES_
 # The new RTL is synthesized as release 2.0 is, and that netlist is proved equal to the
 # old RTL and to the new one, register by register. The old RTL is synthesized the same
 # way for its register record, which must match the new one bit by bit and by name.
-RTL_OLD_DIR ?= $(SRC_1_2)/rtl
-RTL_NEW_DIR ?= $(SRC_2_0)/rtl
+# Release 2.1 against 2.0 by default; RTL_OLD_DIR=$(SRC_1_2)/rtl RTL_NEW_DIR=$(SRC_2_0)/rtl
+# proves release 2.0's change.
+RTL_OLD_DIR ?= $(SRC_$(subst .,_,$(PREVIOUS_RELEASE)))/rtl
+RTL_NEW_DIR ?= $(SRC_$(subst .,_,$(RELEASE)))/rtl
 RTL_EQUIVALENCE_SDC ?= $(FUNC_90_SDC)
 RTL_EQUIVALENCE_MARGINS ?= $(MARGINS_2_0)
 RTL_EQUIVALENCE_DIR ?= $(BUILD)/rtl_equivalence
@@ -812,7 +909,7 @@ endef
 # A release's folder is copied first; any other folder is taken as it stands.
 .PHONY: rtl-equivalence
 rtl-equivalence: $(TECH_DIR)/setup.tcl \
-  $(filter $(SRC_1_1)/copied $(SRC_1_2)/copied $(SRC_2_0)/copied,$(patsubst %/rtl,%/copied,$(RTL_OLD_DIR) $(RTL_NEW_DIR)))
+  $(filter $(SRC_1_1)/copied $(SRC_1_2)/copied $(SRC_2_0)/copied $(SRC_2_1)/copied,$(patsubst %/rtl,%/copied,$(RTL_OLD_DIR) $(RTL_NEW_DIR)))
 	@echo "rtl-equivalence: $(RTL_NEW_DIR) against $(RTL_OLD_DIR), $(THREADS) threads"
 	$(call rtl_synthesis,$(RTL_OLD_DIR),$(RTL_EQUIVALENCE_DIR)/synth_old)
 	$(call rtl_synthesis,$(RTL_NEW_DIR),$(RTL_EQUIVALENCE_DIR)/synth_new)

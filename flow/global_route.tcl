@@ -19,6 +19,9 @@ set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
 
 # Route, stopping on any overflow
+# The router writes its congestion report only where overflow is left, so an
+# earlier run's report is removed first.
+file delete -force $reports/global_route_congestion.rpt
 global_route -congestion_report_file $reports/global_route_congestion.rpt
 
 # Repair on the global routes, rerouting the nets touched; the SRAM clock
@@ -33,7 +36,7 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -verbose
 check_placement -verbose
 require_placed
 
