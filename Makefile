@@ -131,7 +131,7 @@ $(eval $(call release_source,$(SRC_2_0),eco/release_1_1.patch eco/release_1_2.pa
 $(eval $(call release_source,$(SRC_2_1),eco/release_1_1.patch eco/release_1_2.patch eco/release_2_0.patch eco/release_2_1.patch))
 
 .PHONY: sources
-sources: $(SRC_1_1)/copied $(SRC_1_2)/copied $(SRC_2_0)/copied $(if $(wildcard eco/release_2_1.patch),$(SRC_2_1)/copied)
+sources: $(SRC_1_1)/copied $(SRC_1_2)/copied $(SRC_2_0)/copied $(SRC_2_1)/copied
 
 $(RTL_1_1): $(SRC_1_1)/copied
 $(RTL_1_2): $(SRC_1_2)/copied
@@ -680,7 +680,7 @@ ifeq ($(RELEASE),2.0)
 OWN_CHECKS += start-check start-check-1.1 start-check-1.2 spare-coverage-2.0 rtl-equivalence compare-views
 endif
 ifeq ($(RELEASE),2.1)
-OWN_CHECKS += start-check-2.0 spare-coverage-2.1 rtl-equivalence compare-views
+OWN_CHECKS += start-check-2.0 spare-coverage-2.1 rtl-equivalence compare-views gate-probe
 endif
 
 .PHONY: signoff signoff-run scan-check-final x-check-final $(OWN_CHECKS)
@@ -829,6 +829,12 @@ start-check-2.0: $(FLOW_2_0_DIR)/final.def $(NETLIST_2_0)
 spare-coverage-2.0: $(FLOW_2_0_DIR)/final.def $(SPARE_REACH)
 	python3 scripts/spare_coverage.py --self-test --figure --def $(FLOW_2_0_DIR)/final.def --reach $(SPARE_REACH) \
 	  --report $(FLOW_2_0_DIR)/reports/spare_coverage.rpt
+
+# Release 2.1's clock gate assertions, each seen to fail on a broken copy
+.PHONY: gate-probe
+
+gate-probe: $(SRC_2_1)/copied
+	python3 scripts/gate_assertion_probe.py --source $(SRC_2_1) --simulate '$(SIMULATE_TEMPLATE)' --out $(BUILD)/gate_probe
 
 .PHONY: spare-coverage-2.1
 spare-coverage-2.1: $(FLOW_2_1_DIR)/final.def $(SPARE_REACH)
