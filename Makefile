@@ -215,9 +215,9 @@ $(eval $(call layout_stage,detail_place,$(FLOW_2_0_DIR)/spares.odb,placement,$(F
 
 # Release 2.1's settings
 # The SRAM ports' clock gates are moved beside their macros' clock pins after the
-# spares are laid down, and detailed placement starts from there.
+# spares are laid down, and detailed placement starts from there and repairs setup.
 FLOW_2_1_DIR := $(BUILD)/flow_2_1
-FLOW_2_1_SETTINGS := DETAIL_PLACE_FROM=sram_gates RC_TCL=$(RC_2_1_TCL)
+FLOW_2_1_SETTINGS := DETAIL_PLACE_FROM=sram_gates RC_TCL=$(RC_2_1_TCL) PLACEMENT_REPAIR=1
 FLOW_2_1_INPUTS := $(RC_2_1_TCL)
 
 $(eval $(call layout_stage,floorplan,$(NETLIST_2_1),placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
@@ -808,8 +808,16 @@ PROOFS_DIR := $(BUILD)/proofs
 
 .PHONY: mutant-proofs
 
-mutant-proofs:
+mutant-proofs: $(SRC_2_0)/copied
 	python3 scripts/mutant_proofs.py --out $(PROOFS_DIR)
+
+# Directed cases of the odd band cells' cross compares, each mutant applied to a copy
+# of the release's RTL
+.PHONY: mutant-cases
+
+mutant-cases: $(SRC_2_1)/copied
+	python3 scripts/mutant_cases.py --self-test --design design_2_1.json --simulate '$(SIMULATE_TEMPLATE)' \
+	  --out $(BUILD)/mutant_cases/release_2_1
 
 # Release 2.0 checks
 # The earlier releases' layouts rebuilt to their digests, the spare cells' reach on

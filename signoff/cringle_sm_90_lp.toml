@@ -38,6 +38,13 @@ plusargs = [
   "+test=random +seed=5",
 ]
 
+# Directed cases for the odd band cells' cross compares: a tie in slots 22 to 24 that
+# pair 11's fault breaks
+[[extra_bench]]
+top = "cringle_sm_tb"
+files = ["build/src_2_1/tb/cringle_sm_bench_pkg.sv", "build/src_2_1/tb/cringle_sm_tb.sv"]
+plusargs = ["+test=cases +cases=tests/cases/odd_cross"]
+
 [[extra_bench]]
 top = "ring_phase_tb"
 files = ["tests/bench/ring_phase_tb.sv"]
