@@ -14,6 +14,15 @@ require_supplies
 # Legalize, with room beside tie cells where they would break npc.2
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+
+# Repair setup on the legal placement where the release's settings ask for it
+# Release 2.1's gated groups left an input port path 0.19 ns short of the
+# placement's margin, which the tree stage's repair would mend only later.
+if {[info exists ::env(PLACEMENT_REPAIR)] && $::env(PLACEMENT_REPAIR)} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 require_placed
