@@ -20,3 +20,10 @@ proc route_nets_on_layers {nets low high} {
 proc metal_only_route_options {} {
   return [list -bridge_antennas]
 }
+
+# Setup repair that changes only the cells of failing paths
+# laypnr's repair otherwise sizes every cell together for slack and area, paths
+# that meet included; this option keeps it to the few cells that a miss needs.
+proc few_cell_repair_options {} {
+  return [list -few_cells]
+}
