@@ -18,9 +18,14 @@ detailed_placement
 # Repair setup on the legal placement where the release's settings ask for it
 # Release 2.1's gated groups left an input port path 0.19 ns short of the
 # placement's margin, which the tree stage's repair would mend only later.
-if {[info exists ::env(PLACEMENT_REPAIR)] && $::env(PLACEMENT_REPAIR)} {
+# With PLACEMENT_REPAIR=few only the cells of failing paths change.
+if {[info exists ::env(PLACEMENT_REPAIR)] && $::env(PLACEMENT_REPAIR) ne "" && $::env(PLACEMENT_REPAIR) ne "0"} {
   estimate_parasitics -placement
-  repair_timing -setup
+  if {$::env(PLACEMENT_REPAIR) eq "few"} {
+    repair_timing -setup {*}[few_cell_repair_options]
+  } else {
+    repair_timing -setup
+  }
   detailed_placement
 }
 optimize_mirroring

@@ -11,8 +11,13 @@ require_supplies
 
 # Place for timing
 # A density of 0.6 left the add-compare-select loop more slack than 0.5 or
-# 0.7, and congestion stays light without routability-driven placement.
-global_placement -timing_driven -density 0.6
+# 0.7, and congestion stays light without routability-driven placement. A
+# release's settings may give another (GLOBAL_PLACE_DENSITY).
+set density 0.6
+if {[info exists ::env(GLOBAL_PLACE_DENSITY)] && $::env(GLOBAL_PLACE_DENSITY) ne ""} {
+  set density $::env(GLOBAL_PLACE_DENSITY)
+}
+global_placement -timing_driven -density $density
 require_placed
 
 # Repair slew, capacitance and fanout
