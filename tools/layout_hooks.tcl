@@ -27,3 +27,22 @@ proc metal_only_route_options {} {
 proc few_cell_repair_options {} {
   return [list -few_cells]
 }
+
+# Clock tree option sets to try
+# laypnr's -max_skew also covers the reserve that it keeps for routing
+# (CTS-0911), about 8% of the latency, which alone passes 0.2 ns on this block.
+# The looser limit is tried beside the target, and the flow holds each tree as
+# built to the target itself.
+proc clock_tree_tool_trials {max_skew max_slew} {
+  return [list [clock_tree_tool_options $max_skew $max_slew] \
+    [clock_tree_tool_options [expr {$max_skew + 0.05}] $max_slew]]
+}
+
+# Trials that are taken back with their wires and constraints
+proc begin_layout_trial {} {
+  begin_trial
+}
+
+proc undo_layout_trial {} {
+  end_trial -undo
+}
