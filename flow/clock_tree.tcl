@@ -18,6 +18,44 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets test_mode] \
 detailed_placement
 estimate_parasitics -placement
 
+# Count the cells of the clock buffer list
+proc count_clock_buffers {} {
+  global clock_tree_buffers
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $clock_tree_buffers} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Measure a tree as built: the latest core_clk register arrival at the slow
+# corner, the worst register skew of either clock at either corner, and the
+# buffers added
+proc clock_tree_figures {buffers_before} {
+  estimate_parasitics -placement
+  set macros [sram_instances]
+  set skew 0.0
+  foreach clock {core_clk ring_clk} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_full_name [get_property $pin instance]] ni $macros} {
+        lappend pins $pin
+      }
+    }
+    foreach property {arrival_max_rise arrival_min_rise} {
+      set arrivals [lmap pin $pins {get_property $pin $property}]
+      set latest_arrival [tcl::mathfunc::max {*}$arrivals]
+      set skew [tcl::mathfunc::max $skew [expr {$latest_arrival - [tcl::mathfunc::min {*}$arrivals]}]]
+      if {$clock eq "core_clk" && $property eq "arrival_max_rise"} {
+        set latest $latest_arrival
+      }
+    }
+  }
+  return [list $latest $skew [expr {[count_clock_buffers] - $buffers_before}]]
+}
+
 # Build both trees from the clock cell list
 # The SRAM clock pins are sinks of the core_clk tree like the registers.
 # A buffer every 600 um at most keeps the ring_clk branch to the synchronizers in
@@ -28,9 +66,55 @@ estimate_parasitics -placement
 # the ungated registers to match the gated branch behind it. Allowed to copy
 # gates, it splits the three small ones and taps the array's and backtrace's
 # gates higher, which shortens the whole tree by about 0.9 ns at the slow corner.
-clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf [lindex $clock_tree_buffers end] \
-  -distance_between_buffers 600 {*}[clock_tree_tool_options 0.2 0.15]
+set tree_buffers [list -buf_list $clock_tree_buffers -root_buf [lindex $clock_tree_buffers end]]
+set tree_skew 0.2
+set tree_slew 0.15
+set tree_options [list -distance_between_buffers 600 {*}[clock_tree_tool_options $tree_skew $tree_slew]]
+
+# Choose among trial trees where CLOCK_TREE_CHOICE is 1
+# The builder's depth jumps by a level or two on small changes of placement,
+# wire values or period, 0.3 to 0.8 ns at the slow corner, so no one setting
+# suits every layout. Each buffer distance and each of the tool's option sets is
+# built and taken back, and the tree that reaches its last core_clk register
+# earliest at the slow corner is kept, if its register skew is within the target
+# and it has no more buffers than the first. A longer distance applies to the
+# ring_clk branch too; at 1000 um its routed clock slew stayed under 0.1 ns at
+# the typical corner.
+if {[info exists ::env(CLOCK_TREE_CHOICE)] && $::env(CLOCK_TREE_CHOICE) eq "1"} {
+  set buffers_before [count_clock_buffers]
+  set chosen {}
+  foreach distance {600 700 800 900 1000} {
+    foreach tool_options [clock_tree_tool_trials $tree_skew $tree_slew] {
+      set options [list -distance_between_buffers $distance {*}$tool_options]
+      begin_layout_trial
+      clock_tree_synthesis {*}$tree_buffers {*}$options
+      lassign [clock_tree_figures $buffers_before] latest skew buffers
+      undo_layout_trial
+      if {$chosen eq {}} {
+        set buffer_limit $buffers
+      }
+      set fits [expr {$chosen eq {} || ($skew <= $tree_skew && $buffers <= $buffer_limit)}]
+      puts [format "clock_tree: trial %s: last register at %.3f ns, skew %.3f ns, %d buffers%s" \
+        $options $latest $skew $buffers [expr {$fits ? "" : ", over a limit"}]]
+      if {$fits && ($chosen eq {} || $latest < [lindex $chosen 1])} {
+        set chosen [list $options $latest $buffers]
+      }
+    }
+  }
+  set tree_options [lindex $chosen 0]
+  puts "clock_tree: chose $tree_options"
+}
+clock_tree_synthesis {*}$tree_buffers {*}$tree_options
 report_cts -out_file $reports/clock_tree_cts.rpt
+
+# Check that the chosen tree came out as in its trial
+if {[info exists chosen]} {
+  lassign [clock_tree_figures $buffers_before] latest skew buffers
+  if {abs($latest - [lindex $chosen 1]) > 0.001 || $buffers != [lindex $chosen 2]} {
+    error [format "the chosen tree reaches its last register at %.3f ns with %d buffers, against %.3f ns and %d in its trial" \
+      $latest $buffers [lindex $chosen 1] [lindex $chosen 2]]
+  }
+}
 
 # Time the tree from here on, with port budgets from its mean arrival
 set ::clock_tree_built 1

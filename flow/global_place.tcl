@@ -17,7 +17,11 @@ set density 0.6
 if {[info exists ::env(GLOBAL_PLACE_DENSITY)] && $::env(GLOBAL_PLACE_DENSITY) ne ""} {
   set density $::env(GLOBAL_PLACE_DENSITY)
 }
-global_placement -timing_driven -density $density
+set options {}
+if {[info exists ::env(GLOBAL_PLACE_ROUTABILITY)] && $::env(GLOBAL_PLACE_ROUTABILITY)} {
+  lappend options -routability_driven
+}
+global_placement -timing_driven -density $density {*}$options
 require_placed
 
 # Repair slew, capacitance and fanout

@@ -14,9 +14,14 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # This is less than the placement's trial route holds back. With as much, short
 # nets went to met3 and met4 or round detours that detailed routing draws on
 # met1 and met2, and the estimate ran pessimistic on the array's deep paths.
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.1
+# A release's settings may give others (GLOBAL_ROUTE_ADJUSTMENTS, layer and value pairs).
+set adjustments {met1 0.30 met2 0.25 met3 0.1}
+if {[info exists ::env(GLOBAL_ROUTE_ADJUSTMENTS)] && $::env(GLOBAL_ROUTE_ADJUSTMENTS) ne ""} {
+  set adjustments $::env(GLOBAL_ROUTE_ADJUSTMENTS)
+}
+foreach {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route, stopping on any overflow
 # The router writes its congestion report only where overflow is left, so an
@@ -37,6 +42,18 @@ repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -verbose
+
+# Reroute around what overflow is left, in as many more passes as the release's
+# settings give (GLOBAL_ROUTE_PASSES); each pass reroutes the nets at the overflow
+# with their neighbours and prints the router's final congestion report again
+set passes 0
+if {[info exists ::env(GLOBAL_ROUTE_PASSES)] && $::env(GLOBAL_ROUTE_PASSES) ne ""} {
+  set passes $::env(GLOBAL_ROUTE_PASSES)
+}
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  global_route -start_incremental
+  global_route -end_incremental -verbose
+}
 check_placement -verbose
 require_placed
 
