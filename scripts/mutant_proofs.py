@@ -83,6 +83,20 @@ def odd_cross(name, pair, compare, mutant, broken_compare, broken):
     }
 
 
+# The mutant drops right_remaining's reset value. The broken pair's take also reads
+# right_remaining, which after a reset is the original's zero but the mutant's old count.
+RIGHT_REMAINING_UNRESET = [
+    ("module candidate_gate #(", "module candidate_gate_mutant #("),
+    ("      right_remaining <= '0;\n", ""),
+]
+RIGHT_PENDING_CARRIED = [
+    ("      right_pending_next = right_count > 9'(BAND);\n",
+     "      right_pending_next = right_count > 9'(BAND) || right_remaining != 9'd0;\n"),
+]
+RELEASE_2_1_RTL = Path("build/src_2_1/rtl")
+GATE_RTL = ["clock_gate.sv", "point_queue.sv", "pair_filter.sv", "candidate_gate.sv"]
+
+
 def gate_mutant(instance):
     return [
         ("module candidate_gate #(", "module candidate_gate_mutant #("),
@@ -146,6 +160,26 @@ PROOFS = [
               "pair 12's match <= upper_skip_penalty stuck at 1",
               "own_occlusion <= lower_skip_penalty",
               "its own occlusion against the even skip held true instead"),
+    {
+        "name": "right_remaining_reset",
+        "mutant": "release 2.1's right_remaining never reset",
+        "sby": "right_remaining_reset.sby",
+        "harness": "right_remaining_reset_proof.sv",
+        "module": "candidate_gate",
+        "rtl_dir": RELEASE_2_1_RTL,
+        "rtl": GATE_RTL,
+        "handled": ["right_remaining"],
+        "proof": {
+            "copies": {"candidate_gate_mutant.sv": ("candidate_gate.sv", RIGHT_REMAINING_UNRESET)},
+            "patches": {},
+        },
+        "broken": {
+            "description": "a take that also keeps right_pending set while right_remaining is not zero",
+            "copies": {"candidate_gate_mutant.sv": ("candidate_gate.sv",
+                                                    RIGHT_REMAINING_UNRESET + RIGHT_PENDING_CARRIED)},
+            "patches": {"candidate_gate.sv": RIGHT_PENDING_CARRIED},
+        },
+    },
 ]
 
 DONE_LINE = re.compile(r"DONE \((\w+), rc=(\d+)\)")
