@@ -67,8 +67,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"]
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Build
-synthesize -stages $out_dir/stages
+# Build, at higher effort where the release's settings ask for it (SYNTHESIS_EFFORT)
+set effort [setting SYNTHESIS_EFFORT ""]
+if {$effort ne ""} {
+  synthesize -stages $out_dir/stages -effort $effort
+} else {
+  synthesize -stages $out_dir/stages
+}
 write_netlist $out_dir/cringle_sm.v
 
 # Report cells and area
