@@ -74,10 +74,13 @@ NETLIST_2_0 := $(SYNTH_2_0_DIR)/cringle_sm.v
 
 # Release 2.1 is the 90 MHz grade's power recovery: release 2.0's function, with clock
 # gates on the SRAM ports and on idle register groups (eco/release_2_1.patch), and
-# synthesis reading the wire values of the fit that its layout uses
+# synthesis reading the wire values of the fit that its layout uses. Its own fit
+# (tech/rc_fitted_2_1.csv) comes from layout F, where 2.0's read met4 10.1% low. With
+# that fit synthesis at its usual effort estimated the clock 0.03 ns short of its
+# margin, at high effort 0.05 ns over.
 MARGINS_2_1 := $(MARGINS_2_0)
-RC_2_1_TABLE := tech/rc_fitted_2_0.csv
-RC_2_1_TCL := $(TECH_DIR)/rc_2_0.tcl
+RC_2_1_TABLE := tech/rc_fitted_2_1.csv
+RC_2_1_TCL := $(TECH_DIR)/rc_2_1.tcl
 SYNTH_2_1_DIR := $(BUILD)/synth_2_1
 NETLIST_2_1 := $(SYNTH_2_1_DIR)/cringle_sm.v
 
@@ -142,7 +145,7 @@ $(eval $(call synthesis,$(SYNTH_DIR),$(RTL),,$(FUNC_SDC),$(MARGINS)))
 $(eval $(call synthesis,$(SYNTH_1_1_DIR),$(RTL_1_1),$(SRC_1_1)/copied,$(FUNC_SDC),$(MARGINS)))
 $(eval $(call synthesis,$(SYNTH_1_2_DIR),$(RTL_1_2),$(SRC_1_2)/copied,$(FUNC_SDC),$(MARGINS)))
 $(eval $(call synthesis,$(SYNTH_2_0_DIR),$(RTL_2_0),$(SRC_2_0)/copied,$(FUNC_90_SDC),$(MARGINS_2_0)))
-$(eval $(call synthesis,$(SYNTH_2_1_DIR),$(RTL_2_1),$(SRC_2_1)/copied $(RC_2_1_TCL),$(FUNC_90_SDC),$(MARGINS_2_1),RC_TCL=$(RC_2_1_TCL)))
+$(eval $(call synthesis,$(SYNTH_2_1_DIR),$(RTL_2_1),$(SRC_2_1)/copied $(RC_2_1_TCL),$(FUNC_90_SDC),$(MARGINS_2_1),RC_TCL=$(RC_2_1_TCL) SYNTHESIS_EFFORT=high))
 
 synth: $(NETLIST)
 
@@ -177,6 +180,9 @@ FLOW_2_0_INPUTS := $(RC_2_0_TCL)
 
 $(RC_2_0_TCL): $(RC_2_0_TABLE) tech/make_setup.py $(TECH_DIR)/setup.tcl
 	python3 tech/make_setup.py --out $(TECH_DIR) --rc-table $(RC_2_0_TABLE) --rc-only $(notdir $@)
+
+$(RC_2_1_TCL): $(RC_2_1_TABLE) tech/make_setup.py $(TECH_DIR)/setup.tcl
+	python3 tech/make_setup.py --out $(TECH_DIR) --rc-table $(RC_2_1_TABLE) --rc-only $(notdir $@)
 
 # $(call run_layout,stage,margin row,script,flow folder,netlist,constraints,stage table,settings)
 define run_layout
@@ -813,7 +819,7 @@ PROOFS_DIR := $(BUILD)/proofs
 
 .PHONY: mutant-proofs
 
-mutant-proofs: $(SRC_2_0)/copied
+mutant-proofs: $(SRC_2_0)/copied $(SRC_2_1)/copied
 	python3 scripts/mutant_proofs.py --out $(PROOFS_DIR)
 
 # Directed cases of the odd band cells' cross compares, each mutant applied to a copy
@@ -857,7 +863,7 @@ spare-coverage-2.1: $(FLOW_2_1_DIR)/final.def $(SPARE_REACH)
 # Worst slack of each path class at every stage, with release 2.0's constraints
 # CLASSES_OF=1.2 times release 1.2's netlist, release 1.0's flow stages that its layout
 # descends from and its own final layout, with release 1.x's stage table; CLASSES_OF=2.0
-# times release 2.0's.
+# and CLASSES_OF=2.1 time those releases'.
 CLASSES_OF ?= 2.0
 ifeq ($(CLASSES_OF),1.2)
 CLASSES_NETLIST := $(NETLIST_1_2)
@@ -865,6 +871,12 @@ CLASSES_FLOW := $(FLOW_DIR)
 CLASSES_FINAL := $(ECO_1_2_DIR)
 CLASSES_MARGINS := $(MARGINS)
 CLASSES_RC_TCL :=
+else ifeq ($(CLASSES_OF),2.1)
+CLASSES_NETLIST := $(NETLIST_2_1)
+CLASSES_FLOW := $(FLOW_2_1_DIR)
+CLASSES_FINAL := $(FLOW_2_1_DIR)
+CLASSES_MARGINS := $(MARGINS_2_1)
+CLASSES_RC_TCL := $(RC_2_1_TCL)
 else
 CLASSES_NETLIST := $(NETLIST_2_0)
 CLASSES_FLOW := $(FLOW_2_0_DIR)
@@ -936,3 +948,46 @@ rtl-equivalence: $(TECH_DIR)/setup.tcl \
 	  --new-rtl $(RTL_NEW_DIR)/*.sv --netlist $(RTL_EQUIVALENCE_DIR)/synth_new/cringle_sm.v \
 	  --stages $(RTL_EQUIVALENCE_DIR)/synth_new/stages --tech $(TECH_DIR) \
 	  --out $(RTL_EQUIVALENCE_DIR)/proof --threads $(THREADS) $(if $(BAND),--band $(BAND))
+
+# Power over activity windows
+# The final netlist runs the bench's workload and back-to-back tests in the simulator,
+# and the layout is timed for power at the typical corner over the whole workload run,
+# its rows at the video rate and the rows back to back. POWER_RELEASE names the
+# release (1.2, 2.0 or 2.1); another layout gives POWER_LAYOUT and the rest itself.
+# The 90 MHz releases price a leaner clock tree by release 1.2's, so POWER_RELEASE=1.2
+# runs first.
+POWER_RELEASE ?= $(RELEASE)
+ifeq ($(POWER_RELEASE),1.2)
+POWER_LAYOUT ?= $(ECO_1_2_DIR)
+POWER_PERIOD ?= 13.333
+POWER_SOURCE ?= $(SRC_1_2)
+POWER_REFERENCE ?= cringle_sm_1_2
+POWER_LIMITS ?= signoff/cringle_sm.limits.toml
+else ifeq ($(POWER_RELEASE),2.0)
+POWER_LAYOUT ?= $(FLOW_2_0_DIR)
+POWER_PERIOD ?= 11.111
+POWER_SOURCE ?= $(SRC_2_0)
+POWER_REFERENCE ?= cringle_sm_90
+POWER_LIMITS ?= signoff/cringle_sm_90.limits.toml
+POWER_BASELINE ?= $(BUILD)/power_1_2
+else ifeq ($(POWER_RELEASE),2.1)
+POWER_LAYOUT ?= $(FLOW_2_1_DIR)
+POWER_PERIOD ?= 11.111
+POWER_SOURCE ?= $(SRC_2_1)
+POWER_REFERENCE ?= cringle_sm_90_lp
+POWER_LIMITS ?= signoff/cringle_sm_90_lp.limits.toml
+POWER_BASELINE ?= $(BUILD)/power_1_2
+endif
+POWER_NETLIST ?= $(POWER_LAYOUT)/cringle_sm_final.v
+POWER_SPEF ?= $(POWER_LAYOUT)/final_typical.spef
+POWER_OUT ?= $(BUILD)/power_$(subst .,_,$(POWER_RELEASE))
+POWER_RUN = openroad -no_init -no_splash -exit -threads $(THREADS) $(1)
+
+# The bench is read from the release's source copy.
+.PHONY: power-windows
+power-windows: $(POWER_SOURCE)/copied $(POWER_LAYOUT)/final.def
+	python3 scripts/power_windows.py --self-test --def $(POWER_LAYOUT)/final.def --netlist $(POWER_NETLIST) \
+	  --spef $(POWER_SPEF) --period $(POWER_PERIOD) --bench $(POWER_SOURCE)/tb --reference $(POWER_REFERENCE) \
+	  --limits $(POWER_LIMITS) --tech $(TECH_DIR) --simulate '$(SIMULATE_TEMPLATE)' \
+	  --layout-run '$(call POWER_RUN,scripts/power_windows.tcl)' $(if $(POWER_BASELINE),--baseline $(POWER_BASELINE)) \
+	  --out $(POWER_OUT)

@@ -145,3 +145,42 @@ D5     At 11.111 ns each ring edge lands on a core     minor     The locked benc
        reset cases see one phase only.                           and a phase bench places ring edges anywhere    windows in the verification
                                                                  in the core period.                             notes
 =====  ==============================================  ========  ==============================================  ==============================
+
+Release 2.1, the 90 MHz grade's low-power release
+-------------------------------------------------
+
+The plan of release 2.1 (release 2.0's function and abstract with clock
+gates on the SRAM ports and idle register groups, at most 82.8 mW at the
+workload) was reviewed in the same way before any change. The reader checked
+the plan's power sums and found them sound.
+
+=====  ==============================================  ========  ==============================================  ==============================
+id     failing case                                    severity  fix                                             covered by
+=====  ==============================================  ========  ==============================================  ==============================
+E1     Nothing in the locked bench sees a register     serious   The design's own assertions beside each gate    ``make gate-probe`` (20 of 20
+       group's gate enable: an enable tied to 1                  in ``rtl/``, run by every bench: an SRAM        breakages fail on their own
+       changes no port or register, and a "keeps its             port's clock pulses in exactly its cycles; a    assertion, R19); the sign-off
+       value while closed" check holds for any                   closed gate finds the group's next state equal  run's mutants (R21)
+       enable, so the gate's mutants survive and the             to its registers; an open gate finds one of
+       release draw misses its bars.                             its load conditions true.
+E2     The workload run has no row in about a fifth    serious   The goal stays on the sign-off's figure, and    ``make power-windows`` for
+       of its cycles, where gated SRAMs cost almost              the specification and integration notes give    1.2, 2.0 and 2.1: whole run,
+       nothing, so the sign-off's figure reads 3 to 4            1.2's, 2.0's and 2.1's power over the rows at   rows at the video rate, rows
+       mW under steady rows, and at back-to-back rows            the video rate and at back-to-back rows from    back to back (R18, R21)
+       gating saves about 9 mW, not 18.                          the same analysis on windowed activity.
+E3     Each macro has a write and a read clock pin     minor     Twelve gates, each placed by script beside its  ``flow/sram_gates.tcl`` report
+       on opposite sides, so there are twelve gates;             pin, the read-port gates in the channels, and   and the placement and
+       the six read-port gates with their enable and             the channel mouths checked at placement and     global-route congestion of
+       scan enable wires land at the channel mouths.             global routing.                                 layout F (R20)
+E4     Holding a data register while its valid bit     minor     Only changes that leave every register and      ``make rtl-equivalence`` of
+       is low changes its value in invalid cycles,               every port equal in every cycle: clock gates    2.1 against 2.0, registers
+       fails register-matched equivalence and changes            with the assertions of E1, sizing, buffering    paired (R19)
+       ``m_match_tdata`` when ``m_match_tvalid`` is              and the tree. No operand isolation.
+       low.
+=====  ==============================================  ========  ==============================================  ==============================
+
+The change found one case that the plan and its review did not: the macro
+registers its chip select at the rising edge and keeps its word line on while
+its clock is low, so a gate closed exactly after an access would leave the
+row open until the next one. The gates also pass the edge after each access,
+and the reset edges (specification, Release 2.1; R19).

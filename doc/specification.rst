@@ -1326,6 +1326,67 @@ and the outline against release 1.2's final DEF. ``make final-2.0`` builds
 the layout and ``make signoff`` signs it off with
 ``signoff/cringle_sm_90.toml``.
 
+Release 2.1
+-----------
+
+Release 2.1 is the low-power release of the 90 MHz grade: release 2.0's
+function cycle for cycle at every port and ring bit, and release 2.0's
+abstract, signed off at ``core_clk`` 11.111 ns as the level
+``cringle_sm_90_lp``. It takes release 2.0's place in the chip. Its one added
+limit is the power at the workload, at most 82.8 mW on the sign-off's own
+analysis (the 75 MHz part's figure), which the chip's supply and thermal plan
+for the block was made for.
+
+Its sources are release 2.0's with ``eco/release_2_1.patch``, in
+``build/src_2_1``. The patch changes ``rtl/`` alone and adds clock gates, all
+behind ``clock_gate`` with ``scan_en`` as the test enable:
+
+- Each SRAM port's clock passes through its own gate, twelve in all
+  (``u_p0_clock_gate`` and ``u_p1_clock_gate`` in each wrapper). A gate is
+  open in the port's selected cycles, in the cycle after each, and while the
+  core is in reset. The macro registers its chip select at the rising edge
+  and drives the word line from that select while its clock is low, so the
+  edge after an access must reach it to register the deselect, and the reset
+  edges clear whatever select it powered up with. Port 0 takes a new register
+  for this (``p0_selected``); port 1 uses ``p1_read_issued``.
+- Nine register groups that the workload leaves idle have one gate each at
+  the root of their subtree: the candidate gate's sweep registers, shadow
+  points and band window, the two point queues, and each bucketer's stream
+  and read registers, 2,768 flip-flops in all. A gate is open exactly when
+  one of its group's load conditions holds, so no register takes another
+  value in any cycle. Data registers are not held while invalid, since that
+  would change them, and ``m_match_tdata``, in invalid cycles.
+
+Each gate has assertions beside it in ``rtl/`` that run in every bench run:
+an SRAM port's clock pulses in exactly the cycles above; a closed group gate
+finds the group's next-state values equal to its registers; an open one finds
+one of its load conditions true. ``make gate-probe`` shows each of them
+failing on a broken copy. ``make rtl-equivalence`` proves 2.1's RTL equal to
+2.0's with registers paired and the group gates taken as enables; the twelve
+macro clock pins are held by the assertions, since the equivalence checker
+compares a macro at its pins.
+
+The layout keeps release 2.0's outline, macro places and orientations, pins,
+pin order, grid, stage margins and wire fit, and synthesis reads that fit.
+It differs in these settings of ``build/flow_2_1``:
+
+==============================  ==========================================  =========================
+stage                           setting                                     release 2.0
+==============================  ==========================================  =========================
+global placement                density 0.5                                 0.6
+SRAM gates (after the spares)   each gate moved FIRM to the free site       none
+                                nearest its clock pin; read-port gates in
+                                the channels
+detailed placement              setup repaired on the legal placement       at the tree stage
+clock tree                      chosen among trial trees (Clock trees)      one tree, 600 um
+global routing                  met2 adjustment 0.20; no overflow after     0.25; not checked
+                                the last pass before detailed routing
+==============================  ==========================================  =========================
+
+The sign-off's frozen check holds the pins, their order and the outline
+against release 2.0's final DEF. ``make final-2.1`` builds the layout and
+``make signoff`` signs it off with ``signoff/cringle_sm_90_lp.toml``.
+
 History
 -------
 
@@ -1339,6 +1400,9 @@ release  change
          receiving clock (Clocks and resets); no other change of function
 2.0      the 90 MHz grade: ``core_clk`` at 11.111 ns in a new layout with release 1.2's
          abstract; logic restructured, no change of function (Release 2.0)
+2.1      the 90 MHz grade's low-power release: clock gates on the SRAM ports and idle
+         register groups in a new layout with release 2.0's abstract; no change of
+         function (Release 2.1)
 =======  ===============================================================================
 
 Release 1.1 changes the power-up defaults because the product's camera pair
