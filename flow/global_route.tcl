@@ -23,9 +23,10 @@ foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route, stopping on any overflow
+# Route
 # The router writes its congestion report only where overflow is left, so an
-# earlier run's report is removed first.
+# earlier run's report is removed first. It does not stop on overflow: the final
+# congestion table, printed after the last pass, is checked before detailed routing.
 file delete -force $reports/global_route_congestion.rpt
 global_route -congestion_report_file $reports/global_route_congestion.rpt
 
