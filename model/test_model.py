@@ -491,7 +491,7 @@ def test_case_files(tmp_path):
     make_cases.write_cases(tmp_path)
     committed = make_cases.CASES_DIR
     names = sorted(path.name for path in tmp_path.iterdir())
-    assert names == sorted(path.name for path in committed.iterdir())
+    assert names == sorted(path.name for path in committed.iterdir() if path.is_file())
     for name in names:
         assert (tmp_path / name).read_text() == (committed / name).read_text(), name
 
