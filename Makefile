@@ -229,7 +229,8 @@ $(eval $(call layout_stage,detail_place,$(FLOW_2_0_DIR)/spares.odb,placement,$(F
 # clock tree is chosen among trial trees.
 FLOW_2_1_DIR := $(BUILD)/flow_2_1
 FLOW_2_1_SETTINGS := DETAIL_PLACE_FROM=sram_gates RC_TCL=$(RC_2_1_TCL) PLACEMENT_REPAIR=1 GLOBAL_PLACE_DENSITY=0.5 \
-  CLOCK_TREE_CHOICE=1 GLOBAL_ROUTE_ADJUSTMENTS="met1 0.25 met2 0.20 met3 0.1" GLOBAL_ROUTE_PASSES=3
+  CLOCK_TREE_CHOICE=1 GLOBAL_ROUTE_ADJUSTMENTS="met1 0.25 met2 0.20 met3 0.1" GLOBAL_ROUTE_PASSES=3 \
+  ANTENNA_DIODE_ROUNDS=12
 FLOW_2_1_INPUTS := $(RC_2_1_TCL)
 
 $(eval $(call layout_stage,floorplan,$(NETLIST_2_1),placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
