@@ -33,13 +33,14 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Check antennas as sign-off does, protect what it finds with diodes and route again
-# A release's settings may allow more rounds (ANTENNA_DIODE_ROUNDS): each round puts
-# one diode at each pin, and a long tie net of release 2.1 needed several.
+# Each round doubles the diodes at a pin that is still violated, since a long tie
+# net of release 2.1 needed more than a dozen; a release's settings may allow more
+# rounds (ANTENNA_DIODE_ROUNDS)
 set diode_rounds 3
 if {[info exists ::env(ANTENNA_DIODE_ROUNDS)] && $::env(ANTENNA_DIODE_ROUNDS) ne ""} {
   set diode_rounds $::env(ANTENNA_DIODE_ROUNDS)
 }
-for {set round 1} {[repair_antennas_as_signoff detailed_route] > 0} {incr round} {
+for {set round 1} {[repair_antennas_as_signoff detailed_route [expr {1 << ($round - 1)}]] > 0} {incr round} {
   if {$round > $diode_rounds} {
     error "antenna violations remain after $diode_rounds rounds of diodes"
   }

@@ -193,9 +193,9 @@ proc read_antenna_report {file} {
   return [lsort -unique $pins]
 }
 
-# Put an antenna diode beside each violated pin, in place of the nearest
+# Put antenna diodes beside each violated pin, each in place of the nearest
 # filler that is wide enough, and fill what is left over
-proc place_antenna_diodes {stage pins} {
+proc place_antenna_diodes {stage pins {per_pin 1}} {
   global antenna_cell filler_cells
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $antenna_cell]
@@ -219,36 +219,38 @@ proc place_antenna_diodes {stage pins} {
     set box [$sink getBBox]
     set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best NULL
-    set best_distance 0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master getType] ne "CORE_SPACER" || [$master getWidth] < $diode_width} {
-        continue
+    for {set copy 0} {$copy < $per_pin} {incr copy} {
+      set best NULL
+      set best_distance 0
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE_SPACER" || [$master getWidth] < $diode_width} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
       }
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
+      if {$best eq "NULL"} {
+        error "no room for an antenna diode beside $pin_name"
       }
+      lassign [$best getLocation] x y
+      set orient [$best getOrient]
+      odb::dbInst_destroy $best
+      set index 0
+      while {[$block findInst ${stage}_antenna_diode_$index] ne "NULL"} {
+        incr index
+      }
+      set diode [odb::dbInst_create $block $diode_master ${stage}_antenna_diode_$index]
+      $diode setOrient $orient
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      incr count
     }
-    if {$best eq "NULL"} {
-      error "no room for an antenna diode beside $pin_name"
-    }
-    lassign [$best getLocation] x y
-    set orient [$best getOrient]
-    odb::dbInst_destroy $best
-    set index 0
-    while {[$block findInst ${stage}_antenna_diode_$index] ne "NULL"} {
-      incr index
-    }
-    set diode [odb::dbInst_create $block $diode_master ${stage}_antenna_diode_$index]
-    $diode setOrient $orient
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
-    incr count
   }
   filler_placement $filler_cells
   global_connect
@@ -258,7 +260,7 @@ proc place_antenna_diodes {stage pins} {
 # Check a routed layout's antennas in OpenROAD with the LEFs that sign-off
 # reads, and put a diode at every pin that it finds violated; the layout tool's
 # check, on the kit's LEFs, passes a few of them. Gives the diodes added.
-proc repair_antennas_as_signoff {stage} {
+proc repair_antennas_as_signoff {stage {per_pin 1}} {
   global flow_dir tech_dir
   set def $flow_dir/${stage}_antenna.def
   set report $flow_dir/reports/${stage}_antenna_check.rpt
@@ -283,7 +285,7 @@ proc repair_antennas_as_signoff {stage} {
     return 0
   }
   global_route -start_incremental
-  set added [place_antenna_diodes $stage $pins]
+  set added [place_antenna_diodes $stage $pins $per_pin]
   global_route -end_incremental
   return $added
 }
