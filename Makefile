@@ -226,11 +226,13 @@ $(eval $(call layout_stage,detail_place,$(FLOW_2_0_DIR)/spares.odb,placement,$(F
 # route kept an overflow of 1 to 25 tracks below the pointer macros, against the
 # adjusted capacity with free tracks left; a density of 0.5, met1's and met2's
 # adjustments at 0.25 and 0.20 and three more rerouting passes end with none. The
-# clock tree is chosen among trial trees.
+# clock tree is chosen among trial trees. The routed ECO gives each load of a
+# buffered constant net its own tie cell (the constant one's far end broke the
+# slew limit at sign-off).
 FLOW_2_1_DIR := $(BUILD)/flow_2_1
 FLOW_2_1_SETTINGS := DETAIL_PLACE_FROM=sram_gates RC_TCL=$(RC_2_1_TCL) PLACEMENT_REPAIR=1 GLOBAL_PLACE_DENSITY=0.5 \
   CLOCK_TREE_CHOICE=1 GLOBAL_ROUTE_ADJUSTMENTS="met1 0.25 met2 0.20 met3 0.1" GLOBAL_ROUTE_PASSES=3 \
-  ANTENNA_DIODE_ROUNDS=12
+  ANTENNA_DIODE_ROUNDS=12 TIE_AT_LOADS=1
 FLOW_2_1_INPUTS := $(RC_2_1_TCL)
 
 $(eval $(call layout_stage,floorplan,$(NETLIST_2_1),placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))

@@ -43,6 +43,97 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Give the loads of a buffered constant net tie cells of their own
+# Synthesis leaves one tie cell for each constant, and where placement put it
+# far from its loads repair buffered the net: release 2.1's constant one runs
+# 1.6 mm from the top edge through two buffers to the reset synchronizers and the
+# ring's running and core_ready registers, and sign-off's extraction gives those
+# D pins 0.518 ns of slew against the 0.5 ns limit; its constant zero runs through
+# six buffers to 21 registers. Where a release's settings ask for it
+# (TIE_AT_LOADS=1), each load of such a net gets a tie cell beside it, and the
+# buffers, the diodes on their nets and the far tie cell are removed. The loads
+# keep their value, so the function is unchanged.
+proc constant_tree {net buffers_var diodes_var loads_var} {
+  upvar 1 $buffers_var buffers $diodes_var diodes $loads_var loads
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::antenna_cell} {
+      lappend diodes $inst
+    } elseif {[string match *__buf_* $master]} {
+      lappend buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          constant_tree [$output getNet] buffers diodes loads
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+
+set tied_loads 0
+if {[info exists ::env(TIE_AT_LOADS)] && $::env(TIE_AT_LOADS) eq "1"} {
+  set tie_master [[ord::get_db] findMaster $tie_cell]
+  set far_ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_cell || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach tie_iterm [$inst getITerms] {
+      if {![$tie_iterm isOutputSignal] || [$tie_iterm getNet] eq "NULL"} {
+        continue
+      }
+      set buffers {}
+      set diodes {}
+      set loads {}
+      constant_tree [$tie_iterm getNet] buffers diodes loads
+      if {[llength $buffers] > 0} {
+        lappend far_ties [list $inst [[$tie_iterm getMTerm] getName] [$tie_iterm getNet] $buffers $diodes $loads]
+      }
+    }
+  }
+  foreach far_tie $far_ties {
+    lassign $far_tie tie_inst port net buffers diodes loads
+    foreach load $loads {
+      set name eco_tie_$tied_loads
+      set tie [odb::dbInst_create $block $tie_master $name]
+      lassign [[$load getInst] getLocation] x y
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block ${name}_net]
+      $load disconnect
+      $load connect $tie_net
+      [$tie findITerm $port] connect $tie_net
+      incr tied_loads
+    }
+    set dead_nets [list $net]
+    foreach buffer $buffers {
+      foreach output [$buffer getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend dead_nets [$output getNet]
+        }
+      }
+    }
+    puts "eco: [$tie_inst getName]/$port: [llength $loads] loads tied beside them;\
+      [llength $buffers] buffers and [llength $diodes] diodes removed"
+    foreach inst [concat $buffers $diodes [list $tie_inst]] {
+      odb::dbInst_destroy $inst
+    }
+    foreach dead $dead_nets {
+      if {[llength [$dead getITerms]] != 0} {
+        error "eco: constant net [$dead getName] still has pins after its loads were tied"
+      }
+      odb::dbNet_destroy $dead
+    }
+  }
+}
+puts "eco: $tied_loads loads of buffered constant nets given their own tie cells"
+
 # Sharpen each SRAM clock pin that its delay cell drives too slowly
 # Repair leaves clock nets alone, and the longest delay cells give the SRAM clock
 # pins up to 0.18 ns of slew at ss once routed, over the 0.15 ns that the pins are
