@@ -61,16 +61,16 @@ cringle_sm_90,timed_endpoints,30659
 cringle_sm_90,wire_length_um,2.22628e+06
 cringle_sm_90_lp,bench_row_interval_cycles,284
 cringle_sm_90_lp,bench_row_latency_cycles,581
-cringle_sm_90_lp,cell_area_um2,545479
+cringle_sm_90_lp,cell_area_um2,538732
 cringle_sm_90_lp,core_area_um2,4.56329e+06
 cringle_sm_90_lp,die_area_um2,4.65671e+06
 cringle_sm_90_lp,excepted_endpoints,212
 cringle_sm_90_lp,exceptions,15
-cringle_sm_90_lp,hold_slack_ns,0.111896
+cringle_sm_90_lp,hold_slack_ns,0.114232
 cringle_sm_90_lp,max_delays_ns,151.111
 cringle_sm_90_lp,period_ns,11.111
-cringle_sm_90_lp,power_mw,74.6328
-cringle_sm_90_lp,setup_slack_ns,0.410401
-cringle_sm_90_lp,synth_cells,40228
-cringle_sm_90_lp,timed_endpoints,30775
-cringle_sm_90_lp,wire_length_um,2.29197e+06
+cringle_sm_90_lp,power_mw,74.3387
+cringle_sm_90_lp,setup_slack_ns,1.02867
+cringle_sm_90_lp,synth_cells,37935
+cringle_sm_90_lp,timed_endpoints,30803
+cringle_sm_90_lp,wire_length_um,2.31807e+06
