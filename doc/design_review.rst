@@ -171,7 +171,7 @@ E2     The workload run has no row in about a fifth    serious   The goal stays 
 E3     Each macro has a write and a read clock pin     minor     Twelve gates, each placed by script beside its  ``flow/sram_gates.tcl`` report
        on opposite sides, so there are twelve gates;             pin, the read-port gates in the channels, and   and the placement and
        the six read-port gates with their enable and             the channel mouths checked at placement and     global-route congestion of
-       scan enable wires land at the channel mouths.             global routing.                                 layout F (R20)
+       scan enable wires land at the channel mouths.             global routing.                                 layouts F and H (R20)
 E4     Holding a data register while its valid bit     minor     Only changes that leave every register and      ``make rtl-equivalence`` of
        is low changes its value in invalid cycles,               every port equal in every cycle: clock gates    2.1 against 2.0, registers
        fails register-matched equivalence and changes            with the assertions of E1, sizing, buffering    paired (R19)

@@ -6,6 +6,86 @@ stereo front-end so that the two abut along the block's south edge. This page
 lists what you need to place it in the chip, connect it and bring it up. The
 behaviour at the ports is in the Cringle-SM interface description.
 
+Release 2.1
+-----------
+
+Release 2.1 is the low-power release of the 90 MHz grade. It takes release
+2.0's place in the chip and changes nothing that you connect or constrain:
+``core_clk`` at 11.111 ns (90 MHz) at ss, 1.60 V, 100 C, release 2.0's
+function cycle for cycle at every port and ring bit, and release 2.0's
+abstract, so the same outline (2721.82 x 1710.88 um), the same 155 pins with
+the same shapes, layers and order, the same obstructions and met5 supply
+straps (``make compare-views``, R21). Its base layers are new: take its GDS
+and timing views whole; nothing of release 2.0's layout is reused.
+
+What changed inside is clock gating. Each SRAM port's clock now passes
+through its own clock gate, twelve in all, open in the port's selected
+cycles, in the cycle after each (the macro registers the deselect at that
+edge) and while the core is in reset; nine idle register groups of the
+candidate gate, the point queues and the bucketers are gated as well. Every
+gate has ``scan_en`` as its test enable, so scan shift clocks every
+flip-flop as before, and none adds a port, a mode or a constraint for you.
+
+=============================================  ======================  ======================
+item                                           release 2.0             release 2.1
+=============================================  ======================  ======================
+``core_clk`` period                            11.111 ns               11.111 ns
+stream and match ports, outside the block      5.3 ns                  5.3 ns
+``core_clk`` mean arrival at the port          4.245 ns                3.736 ns
+registers, ss
+setup slack at ss, hold slack at ff            +0.444 ns, +0.120 ns    +1.029 ns, +0.114 ns
+power at the workload (estimate)               100.6 mW                74.3 mW
+power, rows at the video rate (estimate)       106.8 mW                83.7 mW
+power, rows back to back (estimate)            118.7 mW                103.1 mW
+static drop, worst rail (estimate)             0.31%                   0.23%
+SRAM power for the drop analysis               3.6 mW each             3.6 mW each
+=============================================  ======================  ======================
+
+Plan the supply for the rows at the video rate in steady operation and for
+the rows back to back as the heaviest load that the block sustains; the
+workload figure is the sign-off's, over a run that spends about a fifth of
+its cycles without a row. Against release 1.2, the 75 MHz part that the
+chip's plan was made for (87.4 mW for rows at the video rate and 97.0 mW
+back to back, R18), release 2.1 draws 3.7 mW less at steady rows and 6.1 mW
+more back to back. The three come from one analysis of the final
+netlist at the typical corner with the activity windowed (``make
+power-windows``, R21); the SRAMs are taken at 3.6 mW each, scaled to their
+access rate, and all figures rest on their typical-only view.
+
+The port budgets still count from the mean clock arrival at the port
+registers. Release 2.1's tree is about 0.5 ns shorter than release 2.0's at
+ss, so deliver the front-end's clock at the new mean of each corner:
+
+============  ===============  =========  ========  ============  ========  ========================
+clock         corner           least, ns  mean, ns  greatest, ns  skew, ns  port registers' mean, ns
+============  ===============  =========  ========  ============  ========  ========================
+``core_clk``  ss 1.60 V 100 C  3.500      3.696     3.835         0.336     3.736
+``core_clk``  tt 1.80 V 25 C   1.925      2.023     2.104         0.179     2.065
+``core_clk``  ff 1.95 V -40 C  1.280      1.341     1.390         0.110     1.373
+``ring_clk``  ss 1.60 V 100 C  1.810      1.836     1.879         0.069     1.889
+``ring_clk``  tt 1.80 V 25 C   1.015      1.022     1.029         0.014     1.059
+``ring_clk``  ff 1.95 V -40 C  0.673      0.685     0.691         0.018     0.712
+============  ===============  =========  ========  ============  ========  ========================
+
+The first columns come from ``build/views_2_1/cringle_sm_CORNER_clocks.rpt``
+(nominal, without derates), the last from the sign-off's ``clock_arrival``
+figures (R21). Take the release 2.1 views from ``make views``
+(``build/views_2_1``): GDS, LEF, a Liberty model per corner written at
+11.111 ns from a session with that corner alone, the netlist, SPEF per
+corner and the SDC per mode. Every port arc differs from release 2.0's, and
+``build/views_2_1/compare_2_0.rpt`` gives the largest change of each kind
+per corner. The largest is the setup of ``ring_update`` to ``ring_clk`` at
+ss, 2.59 and 3.09 ns (rise and fall) in release 2.0 against 4.20 and 5.10 ns
+in release 2.1, well inside the 45 ns that the ring's input budget leaves;
+the stream ports' arcs move with the shorter tree.
+
+The row figures are unchanged: 284 cycles a row and 581 cycles of latency,
+3.16 us and 6.46 us at 90 MHz. The scan chains hold 903 or 904 flip-flops in
+``core_clk`` (7,230 in all, six more than release 2.0's: the new port-0
+select registers) and 109 in ``ring_clk``, on the same ports. Release 2.1 has release 2.0's
+spare clusters, laid by its own flow, with 7 of 51,677 logic cells beyond a
+spare kind's reach (specification, Spare cells).
+
 Release 2.0
 -----------
 

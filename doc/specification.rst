@@ -944,6 +944,36 @@ own way, over the registers at the ports, so its figures in the runs record
 differ from these. The integration notes give the nominal insertion delay at
 each of the three corners.
 
+Release 2.1's ``core_clk`` tree is built at 11.111 ns with twelve more gates,
+one on each SRAM port, and nine group gates; the SRAM gates stand beside their
+macro clock pins and are tapped like the registers, ahead of the delay cells
+that give each SRAM clock its lag. Release 2.0's insertion, 4.30 to 4.58 ns
+at ss against 3.53 to 3.64 ns in release 1.0, came from the array's gated
+branch (six levels instead of four, leaves with 11.3 registers on average
+instead of 24.2), which every other register then waited for. The builder
+counts its own routing reserve into the 0.2 ns skew target, so it builds
+deep trees with half-filled leaves, and its depth jumps by a level or two on
+small changes of placement, wire values and period. With
+``CLOCK_TREE_CHOICE`` the tree stage builds and takes back trial trees, with
+600 to 1000 um between buffers and skew targets of 0.2 and 0.25 ns, and keeps
+the one whose last ``core_clk`` register arrives earliest at ss, within its
+skew target and the slew target and with no more buffers than the first. In
+R20 it chose 800 um and 0.25 ns (660 tree buffers, last register at 3.99 ns
+as built). Routed and extracted, from ``build/flow_2_1/reports/final_clocks.rpt``:
+
+========  ======  ===================  ========  ===================  ========
+clock     corner  release 2.0, ns      skew, ns  release 2.1, ns      skew, ns
+========  ======  ===================  ========  ===================  ========
+core_clk  slow    4.302 to 4.580       0.278     3.748 to 4.101       0.352
+core_clk  fast    1.417 to 1.514       0.097     1.239 to 1.344       0.105
+ring_clk  slow    see R16              -         1.979 to 2.051       0.072
+ring_clk  fast    see R16              -         0.664 to 0.681       0.017
+========  ======  ===================  ========  ===================  ========
+
+Routing widens release 2.1's skew at ss to 0.35 ns, over the 0.2 ns that the
+targets allow the tree as built; the sign-off's setup and hold pass with it
+(R21), and the stage margins hold.
+
 Stage margins
 -------------
 
@@ -1367,8 +1397,11 @@ macro clock pins are held by the assertions, since the equivalence checker
 compares a macro at its pins.
 
 The layout keeps release 2.0's outline, macro places and orientations, pins,
-pin order, grid, stage margins and wire fit, and synthesis reads that fit.
-It differs in these settings of ``build/flow_2_1``:
+pin order, grid and stage margins. Its wire values are its own fit
+(``tech/rc_fitted_2_1.csv``, fitted on a trial layout of release 2.1, since
+release 2.0's read met4 10.1% low there), which synthesis reads as well, and
+synthesis runs at high effort. It differs in these settings of
+``build/flow_2_1``:
 
 ==============================  ==========================================  =========================
 stage                           setting                                     release 2.0
@@ -1379,8 +1412,14 @@ SRAM gates (after the spares)   each gate moved FIRM to the free site       none
                                 the channels
 detailed placement              setup repaired on the legal placement       at the tree stage
 clock tree                      chosen among trial trees (Clock trees)      one tree, 600 um
-global routing                  met2 adjustment 0.20; no overflow after     0.25; not checked
-                                the last pass before detailed routing
+global routing                  met1 and met2 adjustments 0.25 and 0.20,    0.30 and 0.25;
+                                three more rerouting passes; no overflow    no extra passes;
+                                after the last pass before detailed         overflow not checked
+                                routing
+detailed routing and ECO        antenna diodes doubled at each round on a   one diode a round, three
+                                pin that stays violated, 12 rounds at most  rounds
+routed ECO                      each load of a buffered constant net gets   none
+                                its own tie cell beside it
 ==============================  ==========================================  =========================
 
 The sign-off's frozen check holds the pins, their order and the outline

@@ -239,6 +239,85 @@ sum falls between the two sums that the mutant confuses; no seed of the
 random run from 3 to 44 reached one, and no proof shows them equivalent, so
 they stay listed as survivors.
 
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's function cycle for cycle at every port and
+ring bit, so its bench is release 2.0's as released (``tb/``,
+``tests/cases/``, ``tests/bench/ring_phase_tb.sv``), run at 11.111 ns, and
+new tests stand in new files run as extra benches of the 2.1 sign-off
+configuration: the locked bench's ``config`` and ``resets`` runs at 11.05 and
+11.17 ns, the random run's fifth seed, the directed cases of the odd cells'
+cross compares (``tests/cases/odd_cross``) and the phase bench at 11.111 and
+11.05 ns. In R21 all 15 runs passed, in the simulator and in Verilator.
+
+Its RTL adds clock gates alone (Cringle-SM specification, Release 2.1).
+``make rtl-equivalence`` proves it equal to release 2.0's with 7,333
+registers paired and the group gates taken as enables (R19, R21). The
+equivalence checker compares a macro at its pins, so the twelve SRAM clock
+pins are not compared; each gated macro clock is put back on the plain clock
+on a copy of the netlist with the port's chip select ORed with the closed
+gate, which proves only that the gate is open in every cycle where release
+2.0 selects the port. The rest is held by the design's own assertions:
+
+- SRAM port: the gated clock pulses in exactly the cycles that expect one
+  (the selected cycle, the cycle after it, reset and scan).
+- Group gate, too narrow: while the gate is closed, the group's next-state
+  values equal its registers.
+- Group gate, too wide: while the gate is open, one of the group's load
+  conditions holds.
+
+They sit beside each gate in ``rtl/`` (inside ``ifndef SYNTHESIS``), run in
+every bench run, the locked bench's included, and stop the run on a
+violation. ``make gate-probe`` breaks one enable at a time on a copy of the
+sources and runs the workload test: all 20 breakages fail on their own
+assertion (each SRAM gate and each group stuck at 1 and at 0, a port-0 gate
+without the deselect edge or without the reset edges, one that clocks
+writes alone, and port 1 gated by port 0's select), and the intact copy
+passes (R21).
+
+Coverage is 99.7% of lines and 99.0% of branches. The release draw has 30
+mutants over all modules and 20 in control logic; the whole sign-off run
+caught 28 of 30 and 16 of 20 (R21), and the locked bench alone 27 of 30 and 15 of 20 in
+the release run (R21), against bars of 26 and 14; the extra benches kill
+21 (the random run's fifth seed, as in release 2.0) and 99 (below). The
+survivors of the whole run:
+
+====================================================  ====================================================
+mutant (release 2.1's draw)                           status
+====================================================  ====================================================
+0: backtrace's ``unit_busy`` stuck at 1               changes no register or output, proved by
+                                                      ``backtrace_enable`` (Coverage and mutants)
+1: slot -1 source after an advance, bit 2 stuck at 1  reached by no test; no proof (Coverage and mutants)
+92, 96: ``own_occlusion <= lower_occlusion_penalty``  no input reaches a changed decision: proved by
+held true in pairs 6 and 8                            ``odd_occlusion_pair_6`` and ``_8``
+103: ``match <= upper_skip_penalty`` held true in     no input reaches a changed decision: proved by
+pair 12                                               ``odd_upper_skip_pair_12``
+97: ``u_gate.right_remaining`` without its reset      changes no register or output: proved by
+                                                      ``right_remaining_reset``
+====================================================  ====================================================
+
+Release 2.0's review left four survivors in the odd cells' cross compares
+(release 2.0's 93, 95, 98 and 100; 92, 96, 99 and 103 in release 2.1's
+draw). Each changes an outcome only when the even cell below or above chose
+that candidate and the odd cell's own candidate falls between the two sums
+that the mutant confuses. ``model/make_cross_cases.py`` sweeps the array
+as the RTL decides it, with each fault applied, and writes the directed cases
+that reach one into ``tests/cases/odd_cross``, which an extra bench runs.
+Its case for pair 11's ``upper_occlusion_wins`` (a tie in slots 22 to 24)
+kills that mutant (99 in release 2.1's draw). No case was found for the
+other three, and ``make mutant-proofs`` proves each unreachable: the mutant odd cell runs
+beside the original in slot pair 6, 8 or 12 of one band array, on the same
+free inputs, in the candidate gate's order of steps (no step in reset, a
+row's first step before its others, one penalty a row), and its registers and
+its code in every cycle with a step stay equal to the original's. Each proof
+is refuted on a broken copy whose fault holds another compare of the same
+cell true. Mutant 97 is new in release 2.1's draw: ``right_remaining`` is
+read only under ``right_pop``, which needs a valid left point, and after any
+reset none arrives before a take reloads it; its proof frees the array's
+``advance`` within its own conditions and is refuted on a broken copy whose
+take keeps ``right_pending`` (R19).
+
 Coverage and mutants
 --------------------
 
@@ -506,3 +585,15 @@ Not checked
   reach, which the tree and repairs placed after the spares were laid.
   Synthesis estimates its wires with release 1.0's fitted values, while
   the layout of release 2.0 uses its own fit.
+- Release 2.1: the twelve SRAM clock pins are not compared by the
+  equivalence checker, and rest on the wrappers' assertions in simulation.
+  The macro behaviour that needs the deselect edge (the chip select
+  registered at the rising edge and the word line driven from it while the
+  clock is low) is read from the macro's netlist and the bench's model, not
+  simulated at transistor level. The locked bench never raises ``scan_en`` or
+  ``test_mode``, so the assertions' quiet conditions and the gates' test
+  enable are exercised only by the scan shift check on the netlist, and the
+  probe runs the workload test alone for each breakage. The proofs of the
+  odd cells' compares assume the candidate gate's order of steps and are
+  made on the RTL with a behavioural clock gate model. Mutant 1 (slot -1)
+  still has neither a test nor a proof.

@@ -146,9 +146,11 @@ scan shift. All twelve proof runs pass (6 min).
 Synthesis
 ---------
 
-2.1's synthesis reads the wire values of release 2.0's fit, which its layout
-uses (2.0's kept release 1.0's): 40,234 cells (2.0: 40,101), 7,345
-flip-flops (7,339), 367,015 um2 (366,331 um2).
+At this change 2.1's synthesis read the wire values of release 2.0's fit,
+which its layout then used (2.0's kept release 1.0's): 40,234 cells (2.0:
+40,101), 7,345 flip-flops (7,339), 367,015 um2 (366,331 um2). From layout G
+on it reads release 2.1's own fit at high effort: 37,941 cells, 7,345
+flip-flops, 356,677 um2, +0.052 ns at the synthesis period (R20).
 
 Not checked
 -----------

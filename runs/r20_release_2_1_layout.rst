@@ -132,13 +132,17 @@ the soft blockages, and the stage fails if one does not. Congestion at the
 channel mouths was checked at placement and at global routing: the
 placement's trial route of F lists one congested gcell edge (at 1173, 635 um),
 none within 60 um of a channel mouth, and global routing ends with none.
+H's global routing also ends with none; its tightest area, at (1021, 552)
+um below the pointer macros, lies over 500 um from the nearest channel
+mouth.
 
 The tree builder taps each SRAM gate 0.2 to 0.45 ns before the registers at
 ss, so the gate's delay (0.30 to 0.38 ns at ss, 0.08 to 0.10 ns at ff) does
 not give the SRAM clock its lag at ff, and all twelve SRAM clock pins still
 take a delay cell. The SRAM clock order holds at every stage (worst lead at
-final -0.077 ns at ff), and three SRAM clock pins over 0.135 ns of slew got a
-buffer in the routed ECO stage.
+final -0.077 ns at ff in F, -0.088 ns in H), and SRAM clock pins over
+0.135 ns of slew got a buffer in the routed ECO stage (three in F, four in
+H).
 
 Clock tree
 ----------
@@ -158,15 +162,22 @@ with no more buffers than the first. On release 2.0's own placement it gives
 3.60 to 3.88 ns at final with 665 tree cells; on F it chose 1000 um at 0.25
 ns.
 
-==================================  ====================  ====================
-figure                              2.0 (layout D)        2.1 (layout F)
-==================================  ====================  ====================
-core_clk insertion at ss, final     4.302 to 4.580 ns     4.042 to 4.411 ns
-skew at ss, final                   0.278 ns              0.370 ns
-core_clk insertion at ff, final     1.417 to 1.514 ns     1.315 to 1.431 ns
-tree buffers, both clocks           931                   703
-tree power (sign-off analysis)      13.21 mW              10.63 mW
-==================================  ====================  ====================
+==================================  ====================  ====================  ====================
+figure                              2.0 (layout D)        2.1 (layout F)        2.1 (layout H)
+==================================  ====================  ====================  ====================
+core_clk insertion at ss, final     4.302 to 4.580 ns     4.042 to 4.411 ns     3.748 to 4.101 ns
+skew at ss, final                   0.278 ns              0.370 ns              0.352 ns
+core_clk insertion at ff, final     1.417 to 1.514 ns     1.315 to 1.431 ns     1.239 to 1.344 ns
+tree buffers (power analysis)       949                   see below             658
+tree power at the workload          13.66 mW              see below             10.61 mW
+==================================  ====================  ====================  ====================
+
+The tree figures of 2.0 and H come from ``make power-windows`` (R21). F's
+were taken another way: the tree builder counted 703 buffers against 2.0's
+931, and the sign-off's power analysis gave its clock 10.63 mW against
+2.0's 13.21 mW. H's tree stage chose 800 um
+between buffers and a skew target of 0.25 ns, whose last register arrived
+at 3.99 ns as built against 4.50 to 4.81 ns for the trials at 0.2 ns.
 
 F's array spreads further at a density of 0.5, so its tree is a level deeper
 than the trial on 2.0's placement; the insertion is 0.17 to 0.26 ns below
@@ -175,5 +186,5 @@ than the trial on 2.0's placement; the insertion is 0.17 to 0.26 ns below
 Not checked
 -----------
 
-Routed skew grows to 0.37 ns at ss with either tree, over the 0.2 ns aim of
-the tree as built. Layouts A to E were not routed in detail.
+Routed skew grows to 0.35 to 0.37 ns at ss in both routed layouts (F, H), over the
+0.2 ns aim of the tree as built. Layouts A to E were not routed in detail.

@@ -24,9 +24,20 @@ R12    ced569f   release (ECO)    +1.767    0      +0.072    n/a       0        
 R13    545c328   timing (1.2)     -0.822    n/a    +0.084    n/a       n/a         n/a
 R14    f558b6c   sign-off (A)     +0.338    0      +0.118    n/a       0           508,440
 R15    6278799   final (B)        +0.528    0      +0.127    n/a       0           n/a
-R15    9c1cf88   sign-off (D)     +0.444    0      +0.119    n/a       0           541,940
-R16    4ab4a99   sign-off (D)     +0.444    0      +0.120    n/a       0           542,260
-R17    04ad213   release          +0.444    0      +0.120    n/a       0           542,260
+R15    9c1cf88   sign-off (D)     +0.444    0      +0.119    0         0           541,940
+R16    4ab4a99   sign-off (D)     +0.444    0      +0.120    0         0           542,260
+R17    04ad213   release          +0.444    0      +0.120    0         0           542,260
+R18    c8153cf   power (1.2/2.0)  n/a       n/a    n/a       n/a       n/a         n/a
+R19    902649b   RTL and bench    n/a       n/a    n/a       n/a       n/a         n/a
+R20    trial     detail place     -0.185    n/a    n/a       n/a       n/a         n/a
+R20    trial     global route A   +0.040    0      n/a       25        n/a         n/a
+R20    trial     global route B   +0.040    0      n/a       3         n/a         n/a
+R20    trial     global route C   +0.040    0      n/a       4         n/a         n/a
+R20    trial     global route D   +0.040    0      n/a       7         n/a         n/a
+R20    trial     global route E   +0.037    0      n/a       1         n/a         n/a
+R20    2e7566d   sign-off (F)     +0.410    0      +0.112    0         0           545,479
+R20    c8153cf   global route G   n/a       n/a    n/a       6         n/a         n/a
+R21    a4fc76d   sign-off (H)     +1.029    0      +0.114    0         0           538,732
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
@@ -57,6 +68,20 @@ is layout D after the routed ECO, signed off, and R17 its release run from a
 clean clone. The global router of release 2.0's flow reports the overflow
 that it routes again in its last pass and no final count, so those rows give
 none; none of the layouts left a router violation.
+The global router's final overflow of release 2.0's layout D was read
+later from its congestion report after the last pass, with the global
+route stage run again on the same placement and tree (R20): none.
+
+R18 to R22 are release 2.1, the 90 MHz grade's power recovery, at 11.111
+ns. R18 is the power work list of releases 1.2 and 2.0; R19 the RTL change
+and its bench. R20's rows are its layouts: the first stopped at placement,
+A to E are trials whose settings were given on the command line before they
+were committed, each judged at global routing, F went through a sign-off
+run that failed only ``record`` but missed two of the project's own checks,
+and G stopped at global routing with an overflow. Their WNS is the stage's
+own, against the stage's period, and overflow is counted in tracks over the
+adjusted capacity after the router's last pass. R21 is layout H, signed
+off, and R22 its release run.
 
 Records:
 
@@ -77,3 +102,8 @@ Records:
 - R15 Release 2.0 layout
 - R16 Release 2.0 sign-off
 - R17 Release 2.0 run
+- R18 Power work list of release 2.1
+- R19 Release 2.1 RTL change
+- R20 Release 2.1 layout
+- R21 Release 2.1 sign-off
+- R22 Release 2.1 run
