@@ -142,7 +142,10 @@ not give the SRAM clock its lag at ff, and all twelve SRAM clock pins still
 take a delay cell. The SRAM clock order holds at every stage (worst lead at
 final -0.077 ns at ff in F, -0.088 ns in H), and SRAM clock pins over
 0.135 ns of slew got a buffer in the routed ECO stage (three in F, four in
-H).
+H). The SRAM read capture, timed with the gates in from each macro's
+data output to its wrapper's read-data register, keeps +1.413 ns at H's
+final stage (+1.920 at placement, +1.039 at global routing, at each stage's
+period; ``make timing-classes CLASSES_OF=2.1``, class ``sram_read``).
 
 Clock tree
 ----------

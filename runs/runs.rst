@@ -38,6 +38,7 @@ R20    trial     global route E   +0.037    0      n/a       1         n/a      
 R20    2e7566d   sign-off (F)     +0.410    0      +0.112    0         0           545,479
 R20    c8153cf   global route G   n/a       n/a    n/a       6         n/a         n/a
 R21    a4fc76d   sign-off (H)     +1.029    0      +0.114    0         0           538,732
+R22    24fa940   release          +1.029    0      +0.114    0         0           538,732
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,

@@ -25,10 +25,14 @@ ports and on nine idle register groups, each with its own assertions, and
 moves no register; `make rtl-equivalence` proves it equal to release 2.0's.
 Its layout is the same stage scripts run at 11.111 ns in `build/flow_2_1`,
 with its own wire fit and settings (specification, Release 2.1). Its release
-commit is named in R22, the release run. The figures come from layout H of R20, built at
+commit is `24fa940`. The figures come from layout H of R20, built at
 `a4fc76d`, on which the whole sign-off run of level `cringle_sm_90_lp` passed
 every check but `record`, whose reference rows it then gave, and
-`signoff run --release` ended in **SIGNOFF PASS** (R21).
+`signoff run --release` ended in **SIGNOFF PASS** (R21). The release run
+(R22) rebuilt it byte for byte from a clean clone of `24fa940`
+(`runs/release_2_1.sha256`), where `make signoff` ended in **SIGNOFF PASS**
+with every own check passing in 40 minutes, and so did
+`make signoff RELEASE=2.0` from a second clean clone.
 `doc/integration.rst` (Release 2.1) says what changed for the integrator.
 
 | target | limit | release 2.1 | release 2.0 | release 1.2 | run |
@@ -248,7 +252,7 @@ release before it (specification, Engineering change).
 
 | release | commit | what changed | layout | sign-off |
 |---|---|---|---|---|
-| 2.1 | R22 | the 90 MHz grade's power: clock gates on the SRAM ports and idle groups, new layout with 2.0's abstract | R20 layout H, `make final-2.1` in `build/flow_2_1` | `make signoff` (`signoff/cringle_sm_90_lp.toml`) |
+| 2.1 | `24fa940` | the 90 MHz grade's power: clock gates on the SRAM ports and idle groups, new layout with 2.0's abstract | R20 layout H, `make final-2.1` in `build/flow_2_1` | `make signoff` (`signoff/cringle_sm_90_lp.toml`) |
 | 2.0 | `04ad213` | the 90 MHz grade: logic restructured, new layout with 1.2's abstract | R15 layout D, `make final-2.0` in `build/flow_2_0` | `make signoff RELEASE=2.0` (`signoff/cringle_sm_90.toml`) |
 | 1.2 | `ced569f` | three-flop synchronizers, metal only | R11, `make eco-1.2` on 1.1's final database | `make signoff RELEASE=1.2` (`signoff/cringle_sm_1_2.toml`) |
 | 1.1 | `6f4e317` | reset values 96, 3, 20; 228 spare clusters | R09, `make eco-1.1` on 1.0's final database | `make signoff RELEASE=1.1` (`signoff/cringle_sm_1_1.toml`) |
@@ -258,7 +262,8 @@ Releases 2.0 and 2.1 are not engineering changes: 2.0's sources are
 release 1.2's with `eco/release_2_0.patch` in `build/src_2_0`, 2.1's are
 2.0's with `eco/release_2_1.patch` in `build/src_2_1`, and each layout is a
 new run of the same stage scripts with its own settings (specification,
-Release 2.0 and Release 2.1). Release 2.0's layout is R16's byte for byte
+Release 2.0 and Release 2.1). Release 2.1's layout is R21's byte for byte
+(`runs/release_2_1.sha256`), and release 2.0's R16's
 (`runs/release_2_0.sha256`), since it is 2.1's frozen start. Release 1.2's layout is R11's byte for byte, 1.1's R09's and 1.0's
 R07's (`runs/release_1_2.sha256`, `runs/release_1_1.sha256`,
 `runs/release_1_0.sha256`).
