@@ -596,4 +596,5 @@ Not checked
   probe runs the workload test alone for each breakage. The proofs of the
   odd cells' compares assume the candidate gate's order of steps and are
   made on the RTL with a behavioural clock gate model. Mutant 1 (slot -1)
-  still has neither a test nor a proof.
+  still has neither a test nor a proof. Its spare cells leave 7 repair
+  buffers beyond a kind's reach, placed after the spares were laid.

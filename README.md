@@ -88,15 +88,17 @@ figure of every layout; directed cases or proofs for release 2.0's four
 cross-compare survivors; and the release 2.0 review's findings E1 to E4
 (`doc/design_review.rst`).
 
-Open, and listed in `doc/verification.rst`: the twelve SRAM clock pins are
+Open: rows back to back draw 6.1 mW more than the 75 MHz part's at
+back-to-back rows, which the chip's supply plan must allow for (integration
+notes, Release 2.1), and the routed skew at ss is 0.35 ns, over the 0.2 ns
+that the tree is built to, with setup and hold met (R20). Also open, and
+listed in `doc/verification.rst`: the twelve SRAM clock pins are
 not compared by the equivalence checker and rest on the wrappers'
 assertions; the macro's need of the deselect edge is read from its netlist
 and the bench's model, not simulated at transistor level; the bench never
 raises `scan_en` or `test_mode`, so the assertions' quiet conditions are
 seen only in the scan shift check; the survivors' proofs rest on their
 stated assumptions, and the slot -1 survivor has neither test nor proof;
-the routed skew at ss is 0.35 ns, over the 0.2 ns that the tree is built
-to; rows back to back draw 6.1 mW more than the 75 MHz part's at back-to-back rows, which the chip's supply plan must allow for;
 7 repair buffers lie beyond a spare kind's reach; metastability is not
 simulated; the `frame_misaligned` latency is not checked exactly; glitch
 power is left out; the SRAM paths, power and drop rest on a typical-only
