@@ -43,3 +43,12 @@ clock order, stage margins (0 misses), RC correlation, the overflow figure,
 the views read back and compared with the release before, RTL equivalence
 (7,333 registers paired against release 2.0's RTL), the gate probe (20 of
 20) and the spare reach (7 of 51,677 logic cells beyond a kind's reach).
+
+CI
+--
+
+``.ci/run`` from a clean clone of ``6038870`` (the commit that added this
+record), with every environment variable cleared but
+``HOME`` (empty), ``PATH`` and ``PDK_ROOT``, passed 13 of 13 steps in 13.5
+minutes, the longest the ``lock``, ``design``, ``bench``, ``coverage`` and
+``mutants`` checks of ``cringle_sm_90_lp`` (7.4 minutes).
