@@ -1426,6 +1426,141 @@ The sign-off's frozen check holds the pins, their order and the outline
 against release 2.0's final DEF. ``make final-2.1`` builds the layout and
 ``make signoff`` signs it off with ``signoff/cringle_sm_90_lp.toml``.
 
+Release 3.0
+-----------
+
+Release 3.0 is the compact derivative of the 90 MHz low-power grade, for the
+chip's next floorplan: release 2.1's design (its RTL as frozen, function,
+clocks, budgets and the 82.8 mW power goal) in a die a quarter smaller,
+signed off as the level ``cringle_sm_90_compact``. Release 2.1 stays the part
+for the current chip. The RTL, the bench and the netlist are release 2.1's
+(``build/src_2_1``, ``build/synth_2_1``); the floorplan, pins, grid, tree and
+abstract are new, with the same ports on the same edges in the same order.
+
+Outline
+~~~~~~~
+
+Release 2.1's synthesized netlist holds 356,677 um2 of standard cells and
+1,707,231 um2 of SRAMs. At 60% starting utilization and 1.6:1 that is a core
+of 5,100 sites by 539 rows, 2346.00 x 1466.08 um (3,439,424 um2, 60.0%), and
+with release 1.0's insets of 22 sites and 4 rows a die of 2366.24 x 1487.84
+um, 3,520,587 um2, inside the goal of 3,520,000 to 3,521,200 um2. One more
+site of width leaves that window, so the spaces between the stacks share a
+fixed width.
+
+The six macros no longer fit as columns beside a central logic area, so the
+three stacks stand side by side under the north edge and the logic takes a
+band along the south edge. Each stack keeps release 1.x's orientations, so
+that each channel faces port 1 and each bucketer writes its lower macro's port
+0 from below:
+
+===================  =============  ======  =====================  =========
+macro                stack          orient  lower left, um         top, um
+===================  =============  ======  =====================  =========
+``u_left_even``      west, lower    R0      (50.14, 529.56)        946.10
+``u_left_odd``       west, upper    MX      (50.14, 1019.46)       1436.00
+``u_pointer_low``    centre, lower  R0      (831.22, 529.56)       946.10
+``u_pointer_high``   centre, upper  MX      (831.22, 1019.46)      1436.00
+``u_right_even``     east, lower    MY      (1633.00, 529.56)      946.10
+``u_right_odd``      east, upper    R180    (1633.00, 1019.46)     1436.00
+===================  =============  ======  =====================  =========
+
+The upper edges follow the 6.9 um rule of the Floorplan section, 40.96 um
+under the core's north edge, as release 1.x's pointer stack. The band is then
+518.68 um tall over the whole width (1.22 mm2), so the standard cells fill
+about 29% of it before any cell stands beside the stacks. The side spaces are
+release 1.x's 40 um. The inner gaps share 2346.00 - 3 x 683.10 - 2 x 40 =
+216.7 um.
+
+Spaces beside the stacks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net that runs between a stack and the band crosses one of the four
+vertical spaces beside the stacks, on met2 and met4. Which one follows from
+the macros' pin sides (see the pin edges in the Floorplan section) and the
+orientations:
+
+- Each stack's side pins (port 0's clock, select, write enable and upper
+  address on the west edge in R0 and MX, port 1's select and address on the
+  east edge) face the space on that side, and MY and R180 swap them.
+- The channel of each stack opens toward port 1, east for the left and
+  pointer stacks and west for the right stack, so the pointer and right
+  channels both open into the east gap.
+- An upper macro's port 0 pins face the north space above it, and their
+  nets run down the nearer space.
+- The north pins stand over the inner gaps (Pins below).
+
+``scripts/floorplan_counts.py`` counts the nets of release 2.1's netlist that
+cross each space from these rules. A net counts once where pins share it and
+only if it has another connection. It also counts the tracks of each space
+after the router's adjustments (met2 0.20, met4 none) and the met4 straps.
+The inner gaps are shared in proportion to their counts:
+
+==========  ========  ====  ===========  ===========  =====  =====================================================
+space       width um  nets  met2 tracks  met4 tracks  use    nets
+==========  ========  ====  ===========  ===========  =====  =====================================================
+west side   40.02     48    69           36           46%    left side pins 13, ``u_left_odd`` north edge 35
+west gap    97.98     146   170          89           56%    left channel 70, left side pins 12, pointer side pins
+                                                             10, ``u_pointer_high`` north edge 35,
+                                                             ``u_left_odd`` north edge 2, ring and ``scan_west``
+                                                             pins 17
+east gap    118.68    176   206          108          56%    pointer channel 59, right channel 70, pointer side
+                                                             pins 6, right side pins 12, ``u_right_odd`` north
+                                                             edge 17, ``u_pointer_high`` north edge 2,
+                                                             ``scan_east`` pins 10
+east side   39.98     65    69           36           62%    right side pins 13, ``u_right_odd`` north edge 52
+==========  ========  ====  ===========  ===========  =====  =====================================================
+
+The counts give 98.2 um west and 118.4 um east; the pointer stack stands on
+the nearest site, which leaves 97.98 and 118.68 um. Both inner gaps then use
+56% of their vertical tracks, and equal gaps would have put 60% in the east
+gap and 52% in the west.
+
+``u_right_odd`` carries 72 pins in use on its north edge, not the 38 of the
+other upper macros, because the right bucketer's shadow window reads port 0
+of both right macros: its 32 ``dout0`` pins face north beside its writes.
+Its 69 nets run 52 to the east and 17 to the west. The east side space then
+takes 65 nets on its 69 met2 tracks and needs met4 as well; if every one of
+the 69 ran east it would take 82 of its 105 tracks. In the north space each
+upper macro's nets run along the edge on met1 and met3, at most 52 nets
+against 65 and 54 tracks. The rows over ``u_right_odd``'s north edge carry a
+soft blockage, as the channels do, to keep other logic off the pins, and the
+read of that port is timed in the SRAM read class
+(``sram_read_right_odd_port0`` of ``make timing-classes``).
+
+Pins
+~~~~
+
+``flow/pin_order.csv`` keeps its order and groups, and its centres, which are
+fractions of the 1.x die, keep placing the pins of every earlier release.
+Release 3.0 takes its own centres from ``flow/pin_centres_3_0.csv``
+(``PIN_CENTRES``). On the new die the 1.x fractions would put ``scan_west``
+over ``u_left_odd`` and each stream group 60 um off its stack.
+
+============  ==========  ================================================
+group         centre      reason
+============  ==========  ================================================
+left stream   0.16553     under the left stack's centre, 391.69 um
+core clock    0.42        between the left stream and the match group
+match         0.50        at the die's centre, under the backtrace
+right stream  0.83446     under the right stack's centre, 1974.55 um
+scan_west     0.32183     with the ring over the west gap, 745.4 to 819.0 um
+ring          0.33836
+scan_east     0.66505     over the east gap's centre, 1573.7 um
+============  ==========  ================================================
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.x's pattern on the new core: met1 rails, met4 straps
+over the rows and cut at the macros, met5 straps across the core and the
+macros, fed at both ends. ``scripts/power_sources.py`` writes the strap ends
+of the new core into the sign-off's configuration. The standard cells' 40 mW
+of release 2.1's 74.3 mW now crosses only the band's 19 met5 straps of each
+net, about 1.17 mA a strap on 41.8 ohm. Fed at both ends, that is 6.1 mV
+(0.34%) with the load spread along the strap and 12.2 mV (0.68%) with all of
+it at mid-strap, against 0.23% in release 2.1 and the 3% limit.
+
 History
 -------
 
@@ -1442,6 +1577,9 @@ release  change
 2.1      the 90 MHz grade's low-power release: clock gates on the SRAM ports and idle
          register groups in a new layout with release 2.0's abstract; no change of
          function (Release 2.1)
+3.0      the compact derivative of release 2.1: release 2.1's design in a die a quarter
+         smaller, with a new floorplan, pins, grid, tree and abstract in the same pin
+         order; no change of function (Release 3.0)
 =======  ===============================================================================
 
 Release 1.1 changes the power-up defaults because the product's camera pair
