@@ -104,6 +104,20 @@ def gate_mutant(instance):
     ]
 
 
+# The mutant forces bit 2 of the slot -1 source's advance operand. The broken copy gives
+# the gate's point queues five entries, so that a queue can run dry before an advance.
+EDGE_SOURCE_FAULT = [
+    ("module band_edge_cell (", "module band_edge_cell_mutant ("),
+    ("  assign source = step_advance ? upper_value : value;\n",
+     "  assign source = step_advance ? (upper_value | 16'h0004) : value;\n"),
+]
+SHALLOW_QUEUES = [
+    ("  parameter QUEUE_DEPTH = 6\n", "  parameter QUEUE_DEPTH = 5\n"),
+]
+EDGE_RTL = GATE_RTL + ["pair_scorer.sv", "slot_skew.sv", "band_cell.sv", "band_edge_cell.sv",
+                       "pointer_deskew.sv", "band_array.sv"]
+
+
 # Each proof compares the project's module with a copy that carries the mutant. The
 # broken copy changes that pair so that the mutant does reach the state, and its run
 # must find a trace from reset on which a compared register or output differs.
@@ -178,6 +192,26 @@ PROOFS = [
             "copies": {"candidate_gate_mutant.sv": ("candidate_gate.sv",
                                                     RIGHT_REMAINING_UNRESET + RIGHT_PENDING_CARRIED)},
             "patches": {"candidate_gate.sv": RIGHT_PENDING_CARRIED},
+        },
+    },
+    {
+        "name": "edge_advance_source",
+        "mutant": "release 2.1's slot -1 source after an advance with bit 2 stuck at 1",
+        "sby": "edge_advance_source.sby",
+        "harness": "edge_advance_source_proof.sv",
+        "module": "band_edge_cell",
+        "original": "u_array.u_edge_cell",
+        "rtl_dir": RELEASE_2_1_RTL,
+        "rtl": EDGE_RTL,
+        "handled": [],
+        "proof": {
+            "copies": {"band_edge_cell_mutant.sv": ("band_edge_cell.sv", EDGE_SOURCE_FAULT)},
+            "patches": {},
+        },
+        "broken": {
+            "description": "a candidate gate whose point queues have five entries",
+            "copies": {"band_edge_cell_mutant.sv": ("band_edge_cell.sv", EDGE_SOURCE_FAULT)},
+            "patches": {"candidate_gate.sv": SHALLOW_QUEUES},
         },
     },
 ]
