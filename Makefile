@@ -184,6 +184,9 @@ $(RC_2_0_TCL): $(RC_2_0_TABLE) tech/make_setup.py $(TECH_DIR)/setup.tcl
 $(RC_2_1_TCL): $(RC_2_1_TABLE) tech/make_setup.py $(TECH_DIR)/setup.tcl
 	python3 tech/make_setup.py --out $(TECH_DIR) --rc-table $(RC_2_1_TABLE) --rc-only $(notdir $@)
 
+$(TECH_DIR)/rc_3_0.tcl: $(RC_3_0_TABLE) tech/make_setup.py $(TECH_DIR)/setup.tcl
+	python3 tech/make_setup.py --out $(TECH_DIR) --rc-table $(RC_3_0_TABLE) --rc-only $(notdir $@) --clock-layers "met2 met3"
+
 # $(call run_layout,stage,margin row,script,flow folder,netlist,constraints,stage table,settings)
 define run_layout
 	@echo "flow: $(4) $(1), margin $(call margin,$(2),$(7)) ns, $(THREADS) threads"
@@ -244,11 +247,40 @@ $(eval $(call layout_stage,spares,$(FLOW_2_1_DIR)/scan_stitch.odb,placement,$(FL
 $(eval $(call layout_stage,sram_gates,$(FLOW_2_1_DIR)/spares.odb,placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
 $(eval $(call layout_stage,detail_place,$(FLOW_2_1_DIR)/sram_gates.odb,placement,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
 
+# Release 3.0's settings
+# Release 3.0 is release 2.1's netlist in the compact outline: the three stacks side by
+# side under the north edge, the logic in a band along the south edge, the inner gaps
+# shared by the nets that cross them (Cringle-SM specification, Release 3.0), and the
+# pins at their own group centres in the same order.
+FLOW_3_0_DIR := $(BUILD)/flow_3_0
+NETLIST_3_0 := $(NETLIST_2_1)
+SYNTH_3_0_DIR := $(SYNTH_2_1_DIR)
+MARGINS_3_0 := $(MARGINS_2_1)
+# The tree is built on clock wires estimated as met2 and met3, where the router
+# lays release 2.1's trunks (45% met2, 51% met3); the met3 and met4 estimate had
+# trunk branches on met2 arrive later after routing and others earlier, and the
+# skew grew from 0.13 ns at the tree stage to 0.35 ns routed.
+RC_3_0_TABLE := $(RC_2_1_TABLE)
+RC_3_0_TCL := $(TECH_DIR)/rc_3_0.tcl
+FLOW_3_0_SETTINGS := $(FLOW_2_1_SETTINGS) RC_TCL=$(RC_3_0_TCL) FLOORPLAN_PLAN=compact FLOORPLAN_WEST_GAP=97.98 PIN_CENTRES=flow/pin_centres_3_0.csv
+FLOW_3_0_INPUTS := $(RC_3_0_TCL)
+
+$(eval $(call layout_stage,floorplan,$(NETLIST_3_0),placement,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+$(eval $(call layout_stage,power_grid,$(FLOW_3_0_DIR)/floorplan.odb,placement,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+$(eval $(call layout_stage,scan_swap,$(FLOW_3_0_DIR)/power_grid.odb,placement,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+$(eval $(call layout_stage,global_place,$(FLOW_3_0_DIR)/scan_swap.odb,placement,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_3_0_DIR)/global_place.odb,placement,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+$(eval $(call layout_stage,spares,$(FLOW_3_0_DIR)/scan_stitch.odb,placement,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+$(eval $(call layout_stage,sram_gates,$(FLOW_3_0_DIR)/spares.odb,placement,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+$(eval $(call layout_stage,detail_place,$(FLOW_3_0_DIR)/sram_gates.odb,placement,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+
 place: $(FLOW_DIR)/detail_place.odb
 
-.PHONY: place-2.0 route-2.0 eco-2.0 final-2.0 place-2.1 route-2.1 eco-2.1 final-2.1
+.PHONY: place-2.0 route-2.0 eco-2.0 final-2.0 place-2.1 route-2.1 eco-2.1 final-2.1 place-3.0 global-route-3.0 route-3.0 eco-3.0 final-3.0
 place-2.0: $(FLOW_2_0_DIR)/detail_place.odb
 place-2.1: $(FLOW_2_1_DIR)/detail_place.odb
+place-3.0: $(FLOW_3_0_DIR)/detail_place.odb
+global-route-3.0: $(FLOW_3_0_DIR)/global_route_overflow.txt
 
 # Clock tree and routing stages
 # These time both corners, and each checks the SRAM clock order on its own report.
@@ -282,9 +314,19 @@ $(FLOW_2_1_DIR)/global_route_overflow.txt: $(FLOW_2_1_DIR)/global_route.odb scri
 	grep -v "self-test PASS" $@.new > $@ && rm -f $@.new
 	@cat $@
 
+$(eval $(call route_stage,clock_tree,detail_place,clock_tree,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+$(eval $(call route_stage,global_route,clock_tree,global_route,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+$(eval $(call route_stage,detailed_route,global_route,detailed_route,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS) $(FLOW_3_0_DIR)/global_route_overflow.txt))
+
+$(FLOW_3_0_DIR)/global_route_overflow.txt: $(FLOW_3_0_DIR)/global_route.odb scripts/check_overflow.py
+	python3 scripts/check_overflow.py --self-test $(FLOW_3_0_DIR)/global_route.log > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	grep -v "self-test PASS" $@.new > $@ && rm -f $@.new
+	@cat $@
+
 route: $(FLOW_DIR)/detailed_route.odb
 route-2.0: $(FLOW_2_0_DIR)/detailed_route.odb
 route-2.1: $(FLOW_2_1_DIR)/detailed_route.odb
+route-3.0: $(FLOW_3_0_DIR)/detailed_route.odb
 
 # Routed-timing ECO, run only when the routed layout misses timing or a limit
 $(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_DIR),$(NETLIST),$(FUNC_SDC),$(MARGINS),))
@@ -292,9 +334,12 @@ $(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_2_0_DIR),$(NE
 
 $(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_2_1_DIR),$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
 
+$(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+
 eco: $(FLOW_DIR)/eco.odb
 eco-2.0: $(FLOW_2_0_DIR)/eco.odb
 eco-2.1: $(FLOW_2_1_DIR)/eco.odb
+eco-3.0: $(FLOW_3_0_DIR)/eco.odb
 
 # Final layout: database, DEF, netlist, SPEF for each corner, GDS and picture
 # FINAL_FROM is the stage that it takes: detailed_route, or eco after an ECO.
@@ -345,6 +390,22 @@ $(FLOW_2_1_DIR)/final.def: $(FLOW_2_1_DIR)/final.stamp
 	test -s $@
 
 final-2.1: $(FLOW_2_1_DIR)/final.def
+
+# Release 3.0's final layout, from its routed layout or its ECO
+FINAL_3_0_FROM ?= eco
+FINAL_3_0_FILES := $(addprefix $(FLOW_3_0_DIR)/,final.odb final.gds cringle_sm_final.v \
+  final_slow.spef final_typical.spef final_fast.spef reports/final.png)
+
+$(FLOW_3_0_DIR)/final.stamp: $(FLOW_3_0_DIR)/$(FINAL_3_0_FROM).odb $(FLOW_3_0_INPUTS) FORCE
+	$(call stamp,$(FINAL_SCRIPTS) $(FLOW_SHARED) $(ROUTE_SHARED) $(FLOW_3_0_DIR)/$(FINAL_3_0_FROM).odb $(FUNC_90_SDC) $(SDC_HELPER) $(TECH_FILES) $(FLOW_3_0_INPUTS),from=$(FINAL_3_0_FROM) $(FLOW_3_0_SETTINGS) $(LAYOUT_VERSION))
+
+$(FLOW_3_0_DIR)/final.def: $(FLOW_3_0_DIR)/final.stamp
+	$(call run_layout,final,signoff,$(FLOW_SCRIPTS)/final.tcl,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),FINAL_STAGE=$(FINAL_3_0_FROM) $(FLOW_3_0_SETTINGS))
+	python3 scripts/check_sram_clock_order.py $(FLOW_3_0_DIR)/reports/final_sram_clock.rpt
+	for file in $(FINAL_3_0_FILES); do test -s $$file || { echo "final: $$file is missing"; exit 1; }; done
+	test -s $@
+
+final-3.0: $(FLOW_3_0_DIR)/final.def
 
 # Release 1.1 engineering change
 # The change starts from release 1.0's final layout. The registers whose next state
@@ -487,12 +548,13 @@ masks: $(ECO_1_2_DIR)/final.def $(ECO_1_1_DIR)/final.def
 	@grep -q '^compare_gds_layers: .*layers differ' $(ECO_1_2_DIR)/reports/masks.rpt
 
 # Release
-# The release whose views are built and signed off: 2.1, the 90 MHz grade's power
-# recovery, by default, or release 2.0 (RELEASE=2.0) or one of the 75 MHz releases
+# The release whose views are built and signed off: 3.0, the compact derivative of
+# release 2.1, by default, or release 2.1 (RELEASE=2.1), release 2.0 (RELEASE=2.0) or
+# one of the 75 MHz releases
 # (RELEASE=1.2, RELEASE=1.1, RELEASE=1.0). A 1.x release's layout descends from
 # release 1.0's flow, whose stages its own checks read; release 2.0's and 2.1's from
 # their own flows.
-RELEASE ?= 2.1
+RELEASE ?= 3.0
 RELEASE_FLOW_DIR := $(FLOW_DIR)
 RELEASE_SYNTH_DIR := $(SYNTH_DIR)
 RELEASE_MARGINS := $(MARGINS)
@@ -545,8 +607,21 @@ RELEASE_MARGINS := $(MARGINS_2_1)
 RELEASE_FUNC_SDC := $(FUNC_90_SDC)
 RELEASE_RC_TABLE := $(RC_2_1_TABLE)
 RELEASE_RC_TCL := $(RC_2_1_TCL)
+else ifeq ($(RELEASE),3.0)
+RELEASE_DIR := $(FLOW_3_0_DIR)
+RELEASE_CONFIG := signoff/cringle_sm_90_compact.toml
+RELEASE_RTL := $(SRC_2_1)/rtl
+RELEASE_NETLIST := $(NETLIST_3_0)
+PREVIOUS_RELEASE := 2.1
+RELEASE_START := $(FLOW_2_1_DIR)/final.def
+RELEASE_FLOW_DIR := $(FLOW_3_0_DIR)
+RELEASE_SYNTH_DIR := $(SYNTH_3_0_DIR)
+RELEASE_MARGINS := $(MARGINS_3_0)
+RELEASE_FUNC_SDC := $(FUNC_90_SDC)
+RELEASE_RC_TABLE := $(RC_3_0_TABLE)
+RELEASE_RC_TCL := $(RC_3_0_TCL)
 else
-$(error RELEASE is 2.1, 2.0, 1.2, 1.1 or 1.0)
+$(error RELEASE is 3.0, 2.1, 2.0, 1.2, 1.1 or 1.0)
 endif
 VIEWS_DIR := $(BUILD)/views_$(subst .,_,$(RELEASE))
 
@@ -626,29 +701,31 @@ $(eval $(call export_stage,$(FLOW_DIR),scan_stitch,$(NETLIST),$(FUNC_SDC),$(MARG
 $(eval $(call export_stage,$(FLOW_2_0_DIR),spares,$(NETLIST_2_0),$(FUNC_90_SDC),$(MARGINS_2_0),$(FLOW_2_0_SETTINGS),$(FLOW_2_0_INPUTS)))
 $(eval $(call export_stage,$(FLOW_2_1_DIR),sram_gates,$(NETLIST_2_1),$(FUNC_90_SDC),$(MARGINS_2_1),$(FLOW_2_1_SETTINGS),$(FLOW_2_1_INPUTS)))
 
-# CI takes release 2.1's flow up to its spares and SRAM clock gates
-PLACED_DEF := $(FLOW_2_1_DIR)/cringle_sm_placed.def
-STITCHED_NETLIST := $(FLOW_2_1_DIR)/cringle_sm_stitched.v
-CI_LOGS := $(foreach stage,floorplan power_grid scan_swap global_place scan_stitch spares sram_gates export,$(FLOW_2_1_DIR)/$(stage).log)
+$(eval $(call export_stage,$(FLOW_3_0_DIR),sram_gates,$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))
+
+# CI takes release 3.0's flow up to its spares and SRAM clock gates
+PLACED_DEF := $(FLOW_3_0_DIR)/cringle_sm_placed.def
+STITCHED_NETLIST := $(FLOW_3_0_DIR)/cringle_sm_stitched.v
+CI_LOGS := $(foreach stage,floorplan power_grid scan_swap global_place scan_stitch spares sram_gates export,$(FLOW_3_0_DIR)/$(stage).log)
 
 ci-flow: $(PLACED_DEF)
 
 ci-flow-log: $(PLACED_DEF)
-	$(FLOW_LOG_CHECK) --report $(FLOW_2_1_DIR)/reports/export_check_setup.rpt --final $(FLOW_2_1_DIR)/export.log \
+	$(FLOW_LOG_CHECK) --report $(FLOW_3_0_DIR)/reports/export_check_setup.rpt --final $(FLOW_3_0_DIR)/export.log \
 	  --spares spare_ $(CI_LOGS)
 
 ci-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --self-test --def $(PLACED_DEF) --netlist $(NETLIST_2_1)
+	python3 scripts/check_floorplan.py --self-test --plan compact --def $(PLACED_DEF) --netlist $(NETLIST_3_0)
 
-# Equivalence of release 2.1's stitched netlist with its RTL
-equivalence: $(PLACED_DEF) $(NETLIST_2_1)
+# Equivalence of release 3.0's stitched netlist with its RTL, release 2.1's
+equivalence: $(PLACED_DEF) $(NETLIST_3_0)
 	$(EQUIVALENCE_RUN) --netlist $(STITCHED_NETLIST) --stages $(SYNTH_2_1_DIR)/stages \
 	  --tech $(TECH_DIR) --out $(EQUIVALENCE_DIR) --threads $(THREADS) $(if $(BAND),--band $(BAND)) \
 	  $(RTL_2_1)
 
-# Early sign-off on release 2.1's placed layout
+# Early sign-off on release 3.0's placed layout
 early: $(PLACED_DEF)
-	signoff run signoff/cringle_sm_90_lp.toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
+	signoff run signoff/cringle_sm_90_compact.toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # Continuous integration
 ci:
@@ -663,7 +740,7 @@ FORCE:
 # Both rerun with bad inputs made on the fly (--self-test), which must fail.
 CHECKS_DIR := $(BUILD)/own_checks
 SCAN_NETLIST ?= $(STITCHED_NETLIST)
-SCAN_REPORT ?= $(FLOW_2_1_DIR)/reports/scan_chains.rpt
+SCAN_REPORT ?= $(FLOW_3_0_DIR)/reports/scan_chains.rpt
 SIMULATE_TEMPLATE = $(call SIMULATE,{files},{top})
 
 .PHONY: scan-check x-check
@@ -697,6 +774,9 @@ endif
 ifeq ($(RELEASE),2.1)
 OWN_CHECKS += start-check-2.0 spare-coverage-2.1 rtl-equivalence compare-views gate-probe
 endif
+ifeq ($(RELEASE),3.0)
+OWN_CHECKS += start-check-2.1 spare-coverage-3.0 compare-views gate-probe floorplan-final
+endif
 
 .PHONY: signoff signoff-run scan-check-final x-check-final $(OWN_CHECKS)
 
@@ -723,7 +803,7 @@ x-check-final: $(RELEASE_DIR)/final.def
 # Sign-off extracts with OpenRCX in OpenROAD, which reads the kit's rules as the
 # layout tool's own extraction does not, so the fit and the correlation take
 # OpenRCX's extraction of the final DEF.
-RC_DIR := $(BUILD)/rc_correlation$(if $(filter 2.0 2.1,$(RELEASE)),_$(subst .,_,$(RELEASE)))
+RC_DIR := $(BUILD)/rc_correlation$(if $(filter 2.0 2.1 3.0,$(RELEASE)),_$(subst .,_,$(RELEASE)))
 RC_RULES_slow := max
 RC_RULES_fast := min
 RC_CORNERS := slow fast
@@ -859,6 +939,20 @@ spare-coverage-2.0: $(FLOW_2_0_DIR)/final.def $(SPARE_REACH)
 gate-probe: $(SRC_2_1)/copied
 	python3 scripts/gate_assertion_probe.py --source $(SRC_2_1) --simulate '$(SIMULATE_TEMPLATE)' --out $(BUILD)/gate_probe
 
+# Release 3.0 checks: release 2.1's layout, its frozen start, rebuilt to its digests,
+# the spares' reach on release 3.0's layout, and the final layout held to the
+# compact floorplan
+.PHONY: start-check-2.1 spare-coverage-3.0 floorplan-final
+start-check-2.1: $(FLOW_2_1_DIR)/final.def $(NETLIST_2_1)
+	sha256sum -c runs/release_2_1.sha256
+
+spare-coverage-3.0: $(FLOW_3_0_DIR)/final.def $(SPARE_REACH)
+	python3 scripts/spare_coverage.py --self-test --figure --def $(FLOW_3_0_DIR)/final.def --reach $(SPARE_REACH) \
+	  --report $(FLOW_3_0_DIR)/reports/spare_coverage.rpt
+
+floorplan-final: $(FLOW_3_0_DIR)/final.def
+	python3 scripts/check_floorplan.py --plan compact --def $(FLOW_3_0_DIR)/final.def --netlist $(NETLIST_3_0)
+
 .PHONY: spare-coverage-2.1
 spare-coverage-2.1: $(FLOW_2_1_DIR)/final.def $(SPARE_REACH)
 	python3 scripts/spare_coverage.py --self-test --figure --def $(FLOW_2_1_DIR)/final.def --reach $(SPARE_REACH) \
@@ -875,6 +969,12 @@ CLASSES_FLOW := $(FLOW_DIR)
 CLASSES_FINAL := $(ECO_1_2_DIR)
 CLASSES_MARGINS := $(MARGINS)
 CLASSES_RC_TCL :=
+else ifeq ($(CLASSES_OF),3.0)
+CLASSES_NETLIST := $(NETLIST_3_0)
+CLASSES_FLOW ?= $(FLOW_3_0_DIR)
+CLASSES_FINAL ?= $(FLOW_3_0_DIR)
+CLASSES_MARGINS := $(MARGINS_3_0)
+CLASSES_RC_TCL := $(RC_3_0_TCL)
 else ifeq ($(CLASSES_OF),2.1)
 CLASSES_NETLIST := $(NETLIST_2_1)
 CLASSES_FLOW := $(FLOW_2_1_DIR)
@@ -888,9 +988,13 @@ CLASSES_FINAL := $(FLOW_2_0_DIR)
 CLASSES_MARGINS := $(MARGINS_2_0)
 CLASSES_RC_TCL := $(RC_2_0_TCL)
 endif
-CLASSES_DIR := $(BUILD)/timing_classes_$(subst .,_,$(CLASSES_OF))
+CLASSES_DIR ?= $(BUILD)/timing_classes_$(subst .,_,$(CLASSES_OF))
 
-CLASS_STAGES := synthesis placement clock_tree global_route detailed_route final
+# A trial layout is judged at global route: CLASSES_UPTO=global_route times the
+# stages up to it alone.
+CLASSES_UPTO ?= final
+CLASS_STAGES := synthesis placement clock_tree global_route $(if $(filter final,$(CLASSES_UPTO)),detailed_route final)
+CLASSES_LAST := $(if $(filter final,$(CLASSES_UPTO)),$(CLASSES_FLOW)/detailed_route.odb $(CLASSES_FINAL)/final.def,$(CLASSES_FLOW)/global_route.odb)
 
 # $(call time_classes,mode,constraints,stage,margin row,wires,clocks,inputs)
 define time_classes
@@ -906,15 +1010,15 @@ define time_stages
 	$(call time_classes,$(1),$(2),placement,placement,placement,ideal,CLASS_DB=$(CLASSES_FLOW)/detail_place.odb)
 	$(call time_classes,$(1),$(2),clock_tree,clock_tree,placement,propagated,CLASS_DB=$(CLASSES_FLOW)/clock_tree.odb)
 	$(call time_classes,$(1),$(2),global_route,global_route,global_route,propagated,CLASS_DB=$(CLASSES_FLOW)/global_route.odb)
-	$(call time_classes,$(1),$(2),detailed_route,detailed_route,spef,propagated,CLASS_DB=$(CLASSES_FLOW)/detailed_route.odb \
-	  CLASS_SPEF_SLOW=$(CLASSES_FLOW)/detailed_route_slow.spef CLASS_SPEF_FAST=$(CLASSES_FLOW)/detailed_route_fast.spef)
-	$(call time_classes,$(1),$(2),final,signoff,spef,propagated,CLASS_DB=$(CLASSES_FINAL)/final.odb \
-	  CLASS_SPEF_SLOW=$(CLASSES_FINAL)/final_slow.spef CLASS_SPEF_FAST=$(CLASSES_FINAL)/final_fast.spef)
+	$(if $(filter final,$(CLASSES_UPTO)),$(call time_classes,$(1),$(2),detailed_route,detailed_route,spef,propagated,CLASS_DB=$(CLASSES_FLOW)/detailed_route.odb \
+	  CLASS_SPEF_SLOW=$(CLASSES_FLOW)/detailed_route_slow.spef CLASS_SPEF_FAST=$(CLASSES_FLOW)/detailed_route_fast.spef))
+	$(if $(filter final,$(CLASSES_UPTO)),$(call time_classes,$(1),$(2),final,signoff,spef,propagated,CLASS_DB=$(CLASSES_FINAL)/final.odb \
+	  CLASS_SPEF_SLOW=$(CLASSES_FINAL)/final_slow.spef CLASS_SPEF_FAST=$(CLASSES_FINAL)/final_fast.spef))
 	python3 scripts/timing_classes_table.py --self-test --mode $(1) --out $(CLASSES_DIR)/classes_$(1).rpt \
 	  $(foreach stage,$(CLASS_STAGES),$(CLASSES_DIR)/$(1)_$(stage).csv)
 endef
 
-timing-classes: $(CLASSES_NETLIST) $(CLASSES_FLOW)/detailed_route.odb $(CLASSES_FINAL)/final.def scripts/timing_classes.tcl
+timing-classes: $(CLASSES_NETLIST) $(CLASSES_LAST) scripts/timing_classes.tcl
 	@mkdir -p $(CLASSES_DIR)
 	$(call time_stages,func,$(FUNC_90_SDC))
 	$(call time_stages,shift,$(SHIFT_SDC))

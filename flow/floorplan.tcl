@@ -20,14 +20,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Pick the release's plan: the columns of release 1.x by default, or the compact
+# plan with the three stacks side by side under the north edge
+set plan columns
+if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) ne ""} {
+  set plan $::env(FLOORPLAN_PLAN)
+}
+if {$plan ni {columns compact}} {
+  error "floorplan: unknown plan $plan"
+}
+
 # Use the core frozen at RTL freeze: 45% utilization of 2,052,687 um2 of
-# synthesized cells and macros at an aspect ratio of 1.6
-set core_width 2701.58
-set core_height 1689.12
+# synthesized cells and macros at an aspect ratio of 1.6, or for the compact
+# plan 60% of release 2.1's 2,063,908 um2 in 5,100 sites by 539 rows
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set site [$tap_master getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+if {$plan eq "compact"} {
+  set core_width [expr {5100 * $site_width}]
+  set core_height [expr {539 * $row_height}]
+} else {
+  set core_width 2701.58
+  set core_height 1689.12
+}
 puts [format "floorplan: cells %.0f um2 (macros %.0f um2), core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * $cell_area / $core_width / $core_height}]]
@@ -81,24 +97,44 @@ set macro_height [expr {double([[$sram getMaster] getHeight]) / $dbu}]
 set edge_space 40.0
 set channel 73.36
 
-# Stack the bucket memories in the west and east columns
-set column_top [snap_to_gcell [expr {$core_lly + 380.0 + $macro_height}] nearest]
-set lower_y [expr {$column_top - $macro_height}]
-set upper_y [expr {$column_top + $channel}]
-set west_x [snap_to_site [expr {$core_llx + $edge_space}]]
-set east_x [snap_to_site [expr {$core_urx - $edge_space - $macro_width}]]
-place_macro -macro_name [[find_macro *u_left_even*] getName] -location [list $west_x $lower_y] -orientation R0 -exact
-place_macro -macro_name [[find_macro *u_left_odd*] getName] -location [list $west_x $upper_y] -orientation MX -exact
-place_macro -macro_name [[find_macro *u_right_even*] getName] -location [list $east_x $lower_y] -orientation MY -exact
-place_macro -macro_name [[find_macro *u_right_odd*] getName] -location [list $east_x $upper_y] -orientation R180 -exact
+if {$plan eq "columns"} {
+  # Stack the bucket memories in the west and east columns
+  set column_top [snap_to_gcell [expr {$core_lly + 380.0 + $macro_height}] nearest]
+  set lower_y [expr {$column_top - $macro_height}]
+  set upper_y [expr {$column_top + $channel}]
+  set west_x [snap_to_site [expr {$core_llx + $edge_space}]]
+  set east_x [snap_to_site [expr {$core_urx - $edge_space - $macro_width}]]
+  place_macro -macro_name [[find_macro *u_left_even*] getName] -location [list $west_x $lower_y] -orientation R0 -exact
+  place_macro -macro_name [[find_macro *u_left_odd*] getName] -location [list $west_x $upper_y] -orientation MX -exact
+  place_macro -macro_name [[find_macro *u_right_even*] getName] -location [list $east_x $lower_y] -orientation MY -exact
+  place_macro -macro_name [[find_macro *u_right_odd*] getName] -location [list $east_x $upper_y] -orientation R180 -exact
 
-# Stack the pointer memories in the centre, under the north edge
-set pointer_top [snap_to_gcell [expr {$core_ury - $edge_space}] down]
-set pointer_upper_y [expr {$pointer_top - $macro_height}]
-set pointer_lower_y [expr {$pointer_upper_y - $channel - $macro_height}]
-set centre_x [snap_to_site [expr {($core_llx + $core_urx - $macro_width) / 2.0}]]
-place_macro -macro_name [[find_macro *u_pointer_low*] getName] -location [list $centre_x $pointer_lower_y] -orientation R0 -exact
-place_macro -macro_name [[find_macro *u_pointer_high*] getName] -location [list $centre_x $pointer_upper_y] -orientation MX -exact
+  # Stack the pointer memories in the centre, under the north edge
+  set pointer_top [snap_to_gcell [expr {$core_ury - $edge_space}] down]
+  set pointer_upper_y [expr {$pointer_top - $macro_height}]
+  set pointer_lower_y [expr {$pointer_upper_y - $channel - $macro_height}]
+  set centre_x [snap_to_site [expr {($core_llx + $core_urx - $macro_width) / 2.0}]]
+  place_macro -macro_name [[find_macro *u_pointer_low*] getName] -location [list $centre_x $pointer_lower_y] -orientation R0 -exact
+  place_macro -macro_name [[find_macro *u_pointer_high*] getName] -location [list $centre_x $pointer_upper_y] -orientation MX -exact
+} else {
+  # Stand the three stacks side by side under the north edge, the left image west,
+  # the pointers in the centre and the right image east, with the inner gaps shared
+  # by the release's west gap (FLOORPLAN_WEST_GAP, um)
+  set stack_top [snap_to_gcell [expr {$core_ury - $edge_space}] down]
+  set upper_y [expr {$stack_top - $macro_height}]
+  set lower_y [expr {$upper_y - $channel - $macro_height}]
+  set west_x [snap_to_site [expr {$core_llx + $edge_space}]]
+  set east_x [snap_to_site [expr {$core_urx - $edge_space - $macro_width}]]
+  set centre_x [snap_to_site [expr {$west_x + $macro_width + $::env(FLOORPLAN_WEST_GAP)}]]
+  place_macro -macro_name [[find_macro *u_left_even*] getName] -location [list $west_x $lower_y] -orientation R0 -exact
+  place_macro -macro_name [[find_macro *u_left_odd*] getName] -location [list $west_x $upper_y] -orientation MX -exact
+  place_macro -macro_name [[find_macro *u_pointer_low*] getName] -location [list $centre_x $lower_y] -orientation R0 -exact
+  place_macro -macro_name [[find_macro *u_pointer_high*] getName] -location [list $centre_x $upper_y] -orientation MX -exact
+  place_macro -macro_name [[find_macro *u_right_even*] getName] -location [list $east_x $lower_y] -orientation MY -exact
+  place_macro -macro_name [[find_macro *u_right_odd*] getName] -location [list $east_x $upper_y] -orientation R180 -exact
+  puts [format "floorplan: gaps %.2f um west and %.2f um east, stacks %.2f um under the north edge" \
+    [expr {$centre_x - $west_x - $macro_width}] [expr {$east_x - $centre_x - $macro_width}] [expr {$core_ury - $stack_top}]]
+}
 
 # Fix the macros and keep cells off their edges
 set halo_x 10.0
@@ -131,6 +167,35 @@ foreach lower $macros {
   }
 }
 
+# Keep logic out of the spaces beside the stacks, which their nets cross on met2
+# and met4, but for a window at each channel mouth for the read capture; the
+# placer filled them from end to end and global routing overflowed along them
+if {$plan eq "compact"} {
+  set window 60.0
+  set spaces [list $core_llx $west_x [expr {$west_x + $macro_width}] $centre_x \
+    [expr {$centre_x + $macro_width}] $east_x [expr {$east_x + $macro_width}] $core_urx]
+  set window_low [expr {$lower_y + $macro_height - $window}]
+  set window_high [expr {$upper_y + $window}]
+  foreach {x0 x1} $spaces {
+    foreach {y0 y1} [list $lower_y $window_low $window_high $stack_top] {
+      set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      $blockage setSoft
+    }
+  }
+  puts [format "floorplan: soft blockages beside the stacks, open from %.2f to %.2f um at the channel mouths" \
+    $window_low $window_high]
+}
+
+# Keep the rows over u_right_odd's north edge for its port 0 read capture, whose
+# read data pins face north beside the writes in the compact plan
+if {$plan eq "compact"} {
+  set box [[find_macro *u_right_odd*] getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {round($core_ury * $dbu)}]]
+  $blockage setSoft
+  puts "floorplan: soft blockage over the north edge of [[find_macro *u_right_odd*] getName]"
+}
+
 # Cut rows around the macros and place taps; drop row pieces too short for a tap
 tapcell -tapcell_master [$tap_master getName] -distance 14 \
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
@@ -141,7 +206,11 @@ set track_grid [$block findTrackGrid $vertical_layer]
 set track_origin [lindex [$track_grid getGridX] 0]
 set track_pitch [expr {[lindex [$track_grid getGridX] 1] - $track_origin}]
 set die [$block getDieArea]
-exec python3 flow/pins.py --table flow/pin_order.csv \
+set centres {}
+if {[info exists ::env(PIN_CENTRES)] && $::env(PIN_CENTRES) ne ""} {
+  set centres [list --centres $::env(PIN_CENTRES)]
+}
+exec python3 flow/pins.py --table flow/pin_order.csv {*}$centres \
   --die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}] \
   --layer [$vertical_layer getName] \

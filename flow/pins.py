@@ -26,6 +26,19 @@ def read_groups(path):
     return groups
 
 
+def read_centres(path, groups):
+    """A release's own group centres, as fractions of the die width"""
+    centres = {}
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            centres[row["group"].strip()] = float(row["centre"])
+    names = {group["group"] for group in groups}
+    if set(centres) != names:
+        sys.exit(f"pins: {path} gives centres for {sorted(centres)}, the table has groups {sorted(names)}")
+    for group in groups:
+        group["centre"] = centres[group["group"]]
+
+
 def snap(value, offset, pitch):
     return offset + round((value - offset) / pitch) * pitch
 
@@ -35,6 +48,7 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--die", required=True, nargs=4, type=float,
                         metavar=("LLX", "LLY", "URX", "URY"))
+    parser.add_argument("--centres", help="table of group centres that replaces the pin table's")
     parser.add_argument("--layer", required=True)
     parser.add_argument("--track-offset", required=True, type=float)
     parser.add_argument("--track-pitch", required=True, type=float)
@@ -48,6 +62,8 @@ def main():
     llx, lly, urx, ury = args.die
     width = urx - llx
     groups = read_groups(args.table)
+    if args.centres:
+        read_centres(args.centres, groups)
     lines = []
 
     for side in ("south", "north"):
@@ -75,7 +91,8 @@ def main():
         print(f"pins: {placed} pins on the {side} edge")
 
     with open(args.output, "w") as handle:
-        handle.write("# Written by flow/pins.py from flow/pin_order.csv\n")
+        source = args.table + (f" with centres from {args.centres}" if args.centres else "")
+        handle.write(f"# Written by flow/pins.py from {source}\n")
         handle.write("\n".join(lines) + "\n")
 
 

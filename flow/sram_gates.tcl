@@ -20,7 +20,9 @@ proc overlaps {a b} {
 }
 
 # Collect the space that macros with their halos, hard blockages and fixed or
-# firm cells (taps, spares) take; the channels' soft blockages stay open
+# firm cells (taps, spares) take; the channels' soft blockages stay open. A tie
+# cell takes a site more on each side, the padding that legalization keeps
+# beside it (npc.2).
 set taken {}
 set channels {}
 foreach inst [$block getInsts] {
@@ -36,6 +38,10 @@ foreach inst [$block getInsts] {
         [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]
     }
     lappend taken $box
+  } elseif {[$inst isFixed] && [[$inst getMaster] getName] eq $tie_cell} {
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    lassign $box x0 y0 x1 y1
+    lappend taken [list [expr {$x0 - $site_width}] $y0 [expr {$x1 + $site_width}] $y1]
   } elseif {[$inst isFixed]} {
     lappend taken $box
   }

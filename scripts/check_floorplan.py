@@ -10,7 +10,7 @@ from pathlib import Path
 
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
-UTILIZATION = 0.45
+UTILIZATION = {"columns": 0.45, "compact": 0.60}
 UTILIZATION_TOLERANCE = 0.02
 EDGE_SPACE = 40.0
 CHANNEL = 73.36
@@ -32,6 +32,14 @@ MACROS = {
     "u_pointer_low": ("centre", "lower", "N"),
     "u_pointer_high": ("centre", "upper", "FS"),
 }
+
+# Compact plan: the stacks side by side under the north edge, the inner gaps shared
+# by count, the stream groups under their stacks and the north groups over a gap
+COMPACT_WEST_GAP = 97.98
+COMPACT_EAST_GAP = 118.68
+GAP_TOLERANCE = 0.5
+STREAM_TOLERANCE = 5.0
+STREAM_GROUPS = {"west": r"s_left_.*", "east": r"s_right_.*"}
 
 # South groups from west to east, then the north groups
 SOUTH_ORDER = [r"s_left_.*", r"core_clk|core_rst_n", r"m_match_.*", r"s_right_.*"]
@@ -191,7 +199,8 @@ def read_netlist_area(path, lef):
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, plan):
+        self.plan = plan
         self.results = []
 
     def record(self, name, passed, detail):
@@ -218,9 +227,10 @@ def check_outline(checker, design, lef, netlist_area):
     checker.record("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
                    f"core {width:.2f} x {height:.2f} um, {aspect:.3f}:1 against {ASPECT}:1 +- {ASPECT_TOLERANCE:.0%}")
     utilization = netlist_area / (width * height)
-    checker.record("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    planned = UTILIZATION[checker.plan]
+    checker.record("utilization", abs(utilization - planned) <= UTILIZATION_TOLERANCE,
                    f"synthesized cells and macros {netlist_area:.0f} um2 fill {utilization:.1%} of the core, "
-                   f"against {UTILIZATION:.0%} +- {UTILIZATION_TOLERANCE:.0%}")
+                   f"against {planned:.0%} +- {UTILIZATION_TOLERANCE:.0%}")
     short = [r for r in design["rows"] if r[2] < MIN_ROW_WIDTH]
     checker.record("rows", not short, f"{len(short)} of {len(design['rows'])} rows are under {MIN_ROW_WIDTH} um")
 
@@ -260,7 +270,7 @@ def check_macros(checker, design, lef):
             problems.append(f"{box[0] - llx:.2f} um from the west edge")
         if column == "east" and abs(urx - box[2] - EDGE_SPACE) > 0.5:
             problems.append(f"{urx - box[2]:.2f} um from the east edge")
-        if column == "centre" and abs((box[0] + box[2]) / 2 - (llx + urx) / 2) > 0.5:
+        if column == "centre" and checker.plan == "columns" and abs((box[0] + box[2]) / 2 - (llx + urx) / 2) > 0.5:
             problems.append("off the centre line")
         offset = (box[3] - GCELL_OFFSET) % GCELL
         if min(offset, GCELL - offset) > 0.05:
@@ -277,9 +287,9 @@ def check_macros(checker, design, lef):
         problems = []
         if abs(gap - CHANNEL) > 0.005 or abs(boxes[upper][0] - boxes[lower][0]) > 0.001:
             problems.append(f"channel {gap:.3f} um, planned {CHANNEL}")
-        if column != "centre" and abs(boxes[lower][1] - lly - COLUMN_BOTTOM) > GCELL:
+        if checker.plan == "columns" and column != "centre" and abs(boxes[lower][1] - lly - COLUMN_BOTTOM) > GCELL:
             problems.append(f"bottom {boxes[lower][1] - lly:.1f} um above the core, planned about {COLUMN_BOTTOM}")
-        if column == "centre" and not EDGE_SPACE <= ury - boxes[upper][3] < EDGE_SPACE + GCELL:
+        if (column == "centre" or checker.plan == "compact") and not EDGE_SPACE <= ury - boxes[upper][3] < EDGE_SPACE + GCELL:
             problems.append(f"top {ury - boxes[upper][3]:.2f} um under the north edge")
         checker.record(f"stack {column}", not problems, "; ".join(problems) or f"channel {gap:.2f} um")
 
@@ -290,9 +300,70 @@ def check_macros(checker, design, lef):
         checker.record(f"keep-out {column} channel", covered,
                        "soft blockage over the channel" if covered else "no soft blockage covers the channel")
 
+    if checker.plan == "compact":
+        check_compact_macros(checker, design, boxes, (llx, lly, urx, ury))
     missing = [key for key in MACROS if key in found and len(found[key]) == 1 and
                not (design["components"][found[key][0]]["halo"] and min(design["components"][found[key][0]]["halo"]) > 0)]
     checker.record("halos", not missing, f"macros without a halo: {missing}" if missing else "every macro has a halo")
+
+
+def check_compact_macros(checker, design, boxes, core):
+    """Gaps between the stacks and the keep-out over u_right_odd's north edge"""
+    needed = ("u_left_odd", "u_pointer_high", "u_right_odd")
+    if any(key not in boxes for key in needed):
+        checker.record("gaps", False, "a macro is missing")
+        return
+    west = boxes["u_pointer_high"][0] - boxes["u_left_odd"][2]
+    east = boxes["u_right_odd"][0] - boxes["u_pointer_high"][2]
+    good = abs(west - COMPACT_WEST_GAP) <= GAP_TOLERANCE and abs(east - COMPACT_EAST_GAP) <= GAP_TOLERANCE
+    checker.record("gaps", good, f"west gap {west:.2f} um, east gap {east:.2f} um, planned "
+                   f"{COMPACT_WEST_GAP} and {COMPACT_EAST_GAP} +- {GAP_TOLERANCE}")
+    tops = {round(boxes[key][3], 3) for key in needed}
+    checker.record("stack tops", len(tops) == 1, f"upper macros' top edges at {sorted(tops)} um")
+
+    # The rows over u_right_odd's north pins carry a soft blockage up to the core edge
+    box = boxes["u_right_odd"]
+    covered = any(b[0] <= box[0] + 0.001 and b[2] >= box[2] - 0.001 and b[1] <= box[3] + 0.001 and
+                  b[3] >= core[3] - 0.001 for b in design["blockages"])
+    checker.record("keep-out u_right_odd north edge", covered,
+                   "soft blockage over the north edge" if covered else "no soft blockage over the north edge")
+
+
+def pin_xs(design, pattern):
+    return [pin["x"] for name, pin in design["pins"].items()
+            if not pin["special"] and pin["status"] is not None and re.fullmatch(pattern, name)]
+
+
+def check_compact_pins(checker, design, boxes):
+    """Stream groups under their stacks, the match group at the centre, north groups over a gap"""
+    if any(key not in boxes for key in ("u_left_even", "u_right_even", "u_pointer_high")):
+        checker.record("streams", False, "a macro is missing")
+        return
+    die_llx, die_urx = design["die"][0], design["die"][2]
+    problems = []
+    for column, pattern in STREAM_GROUPS.items():
+        stack = boxes["u_left_even" if column == "west" else "u_right_even"]
+        xs = pin_xs(design, pattern)
+        if not xs:
+            problems.append(f"no {pattern} pins")
+            continue
+        offset = (min(xs) + max(xs)) / 2 - (stack[0] + stack[2]) / 2
+        if abs(offset) > STREAM_TOLERANCE:
+            problems.append(f"{pattern} centred {offset:+.1f} um off its stack")
+    xs = pin_xs(design, r"m_match_.*")
+    if not xs or abs((min(xs) + max(xs)) / 2 - (die_llx + die_urx) / 2) > STREAM_TOLERANCE:
+        problems.append("match group off the die's centre")
+    checker.record("streams", not problems, "; ".join(problems) or
+                   f"streams under their stacks and matches at the centre, within {STREAM_TOLERANCE} um")
+
+    gaps = [(boxes["u_left_odd"][2], boxes["u_pointer_high"][0]),
+            (boxes["u_pointer_high"][2], boxes["u_right_odd"][0])]
+    north = [name for name, pin in design["pins"].items() if not pin["special"] and re.fullmatch(NORTH_PINS, name)]
+    outside = [name for name in north if design["pins"][name]["status"] is None or
+               not any(low <= design["pins"][name]["x"] <= high for low, high in gaps)]
+    checker.record("north groups", bool(north) and not outside,
+                   f"north pins not over an inner gap: {sorted(outside)[:5]}" if outside else
+                   f"{len(north)} ring and test pins over the inner gaps")
 
 
 def check_pins(checker, design, table_path):
@@ -510,7 +581,7 @@ def check_chains(checker, design, lef):
 
 
 def run_checks(options, def_path, setup_path):
-    checker = Checker()
+    checker = Checker(options.plan)
     setup = read_setup(setup_path)
     report(f"reading LEF from {setup_path}")
     lef = read_lef([setup["tech_lef"], setup["cell_lef"], setup["sram_lef"]])
@@ -522,6 +593,16 @@ def run_checks(options, def_path, setup_path):
     check_outline(checker, design, lef, netlist_area)
     check_macros(checker, design, lef)
     check_pins(checker, design, options.pin_table)
+    if options.plan == "compact":
+        found = find_macros(design, lef)
+        boxes = {}
+        for key, names in found.items():
+            if len(names) == 1:
+                component = design["components"][names[0]]
+                master = lef[component["master"]]
+                boxes[key] = (component["x"], component["y"], component["x"] + master["width"],
+                              component["y"] + master["height"])
+        check_compact_pins(checker, design, boxes)
     check_layers(checker, design, setup, options.flow_settings)
     check_chains(checker, design, lef)
     return checker
@@ -582,6 +663,34 @@ def self_test(options):
         ("signal layers raised to met5", None, lambda s: s.replace("set max_signal_layer met4", "set max_signal_layer met5"),
          "signal layer setting"),
     ]
+    if options.plan == "compact":
+        pointer = find_macros(design, lef)["u_pointer_high"][0]
+        right = find_macros(design, lef)["u_right_odd"][0]
+
+        def shift_pointer(t):
+            return re.sub(rf"(- {re.escape(pointer)} \S+ \+ \w+ \( )(-?\d+)",
+                          lambda m: m.group(1) + str(int(m.group(2)) + int(5 * design["scale"])), t)
+
+        def drop_north_keepout(t):
+            box_top = int(round((design["components"][right]["y"] + lef[design["components"][right]["master"]]["height"])
+                                * design["scale"]))
+            return re.sub(rf"^\s*- PLACEMENT \+ SOFT RECT \( -?\d+ {box_top} \).*\n", "", t, flags=re.M)
+
+        def scan_over_macro(t):
+            x = int(round((design["components"][odd]["x"] + 300) * design["scale"]))
+            return re.sub(r"(- scan_in\[0\] [^;]*?\+ (?:FIXED|PLACED) \( )-?\d+", rf"\g<1>{x}", t)
+
+        def stream_off_stack(t):
+            return re.sub(r"(- s_left_tdata\[(\d+)\] [^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+)",
+                          lambda m: m.group(1) + str(int(m.group(3)) - int(60 * design["scale"])), t)
+
+        cases = [case for case in cases if case[3] != "keep-out west channel"] + [
+            ("channel blockages removed", drop_blockages, None, "keep-out centre channel"),
+            ("u_pointer_high moved 5 um east", shift_pointer, None, "gaps"),
+            ("keep-out over u_right_odd's north edge removed", drop_north_keepout, None, "keep-out u_right_odd north edge"),
+            ("scan_in[0] moved over u_left_odd", scan_over_macro, None, "north groups"),
+            ("left stream moved 60 um west of its stack", stream_off_stack, None, "streams"),
+        ]
     good = True
     with tempfile.TemporaryDirectory() as folder:
         for title, change_def, change_setup, expected in cases:
@@ -612,6 +721,8 @@ def main():
     parser.add_argument("--setup", default="build/tech/setup.tcl")
     parser.add_argument("--pin-table", default="flow/pin_order.csv")
     parser.add_argument("--flow-settings", default="flow/common.tcl")
+    parser.add_argument("--plan", choices=("columns", "compact"), default="columns",
+                        help="the release's floorplan: release 1.x's columns or release 3.0's compact stacks")
     parser.add_argument("--self-test", action="store_true",
                         help="also break copies of the inputs and expect the checks to fail")
     options = parser.parse_args()

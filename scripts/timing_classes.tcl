@@ -141,6 +141,7 @@ set stream_outputs [get_ports {s_left_* s_right_* m_match_*} -filter "direction 
 set queries [list \
   acs_loop [list -from $band_registers -to $band_registers] \
   sram_read [list -from $sram_cells] \
+  sram_read_right_odd_port0 [list -through [get_pins -of_objects [get_cells u_right_odd.u_macro] -filter "name =~ dout0*"]] \
   stream_inputs [list -from $stream_inputs] \
   match_outputs [list -to $stream_outputs] \
   core_reset [list -from [get_ports core_rst_n]] \
@@ -174,7 +175,7 @@ if {[llength $found] == 0} {
 keep_worst hold_fast {*}$found
 
 # Write one line a class
-set classes {acs_loop band_inputs pair_scorer backtrace_slots sram_read stream_inputs match_outputs core_reset
+set classes {acs_loop band_inputs pair_scorer backtrace_slots sram_read sram_read_right_odd_port0 stream_inputs match_outputs core_reset
   scan_outputs_func clock_gate_enables ring_inputs ring_output reset_recovery other all hold_fast}
 if {$mode eq "shift"} {
   set classes {all hold_fast}

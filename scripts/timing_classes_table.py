@@ -8,7 +8,7 @@ import tempfile
 from pathlib import Path
 
 FUNC_CLASSES = [
-    "acs_loop", "band_inputs", "pair_scorer", "backtrace_slots", "sram_read",
+    "acs_loop", "band_inputs", "pair_scorer", "backtrace_slots", "sram_read", "sram_read_right_odd_port0",
     "stream_inputs", "match_outputs", "core_reset", "scan_outputs_func",
     "clock_gate_enables", "ring_inputs", "ring_output", "reset_recovery", "other",
     "all", "hold_fast",
