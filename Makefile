@@ -184,9 +184,6 @@ $(RC_2_0_TCL): $(RC_2_0_TABLE) tech/make_setup.py $(TECH_DIR)/setup.tcl
 $(RC_2_1_TCL): $(RC_2_1_TABLE) tech/make_setup.py $(TECH_DIR)/setup.tcl
 	python3 tech/make_setup.py --out $(TECH_DIR) --rc-table $(RC_2_1_TABLE) --rc-only $(notdir $@)
 
-$(TECH_DIR)/rc_3_0.tcl: $(RC_3_0_TABLE) tech/make_setup.py $(TECH_DIR)/setup.tcl
-	python3 tech/make_setup.py --out $(TECH_DIR) --rc-table $(RC_3_0_TABLE) --rc-only $(notdir $@) --clock-layers "met2 met3"
-
 # $(call run_layout,stage,margin row,script,flow folder,netlist,constraints,stage table,settings)
 define run_layout
 	@echo "flow: $(4) $(1), margin $(call margin,$(2),$(7)) ns, $(THREADS) threads"
@@ -256,13 +253,9 @@ FLOW_3_0_DIR := $(BUILD)/flow_3_0
 NETLIST_3_0 := $(NETLIST_2_1)
 SYNTH_3_0_DIR := $(SYNTH_2_1_DIR)
 MARGINS_3_0 := $(MARGINS_2_1)
-# The tree is built on clock wires estimated as met2 and met3, where the router
-# lays release 2.1's trunks (45% met2, 51% met3); the met3 and met4 estimate had
-# trunk branches on met2 arrive later after routing and others earlier, and the
-# skew grew from 0.13 ns at the tree stage to 0.35 ns routed.
 RC_3_0_TABLE := $(RC_2_1_TABLE)
-RC_3_0_TCL := $(TECH_DIR)/rc_3_0.tcl
-FLOW_3_0_SETTINGS := $(FLOW_2_1_SETTINGS) RC_TCL=$(RC_3_0_TCL) FLOORPLAN_PLAN=compact FLOORPLAN_WEST_GAP=97.98 PIN_CENTRES=flow/pin_centres_3_0.csv
+RC_3_0_TCL := $(RC_2_1_TCL)
+FLOW_3_0_SETTINGS := $(FLOW_2_1_SETTINGS) FLOORPLAN_PLAN=compact FLOORPLAN_WEST_GAP=97.98 PIN_CENTRES=flow/pin_centres_3_0.csv
 FLOW_3_0_INPUTS := $(RC_3_0_TCL)
 
 $(eval $(call layout_stage,floorplan,$(NETLIST_3_0),placement,$(FLOW_3_0_DIR),$(NETLIST_3_0),$(FUNC_90_SDC),$(MARGINS_3_0),$(FLOW_3_0_SETTINGS),$(FLOW_3_0_INPUTS)))

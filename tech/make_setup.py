@@ -323,7 +323,7 @@ def fitted_vias(signal, vias):
     return names[:len(signal)]
 
 
-def rc_script(estimates, vias, fitted, rules, table, kit, clock_layers="met3 met4"):
+def rc_script(estimates, vias, fitted, rules, table, kit):
     lines = [generated_note("#", kit)]
     if fitted:
         lines += [f"# Signal layers and their vias fitted to extraction at the slow corner, from {table},\n",
@@ -343,7 +343,7 @@ def rc_script(estimates, vias, fitted, rules, table, kit, clock_layers="met3 met
         resistance = fitted.get(("slow", via), (ohms / 1000, 0.0))[0]
         lines.append(f"set_layer_rc -via {via} -resistance {resistance:.6g}\n")
     lines.append("\nset_wire_rc -signal -layers {met2 met3}\n")
-    lines.append(f"set_wire_rc -clock -layers {{{clock_layers}}}\n")
+    lines.append("set_wire_rc -clock -layers {met3 met4}\n")
     return "".join(lines)
 
 
@@ -426,8 +426,6 @@ def main():
     parser.add_argument("--clock-gate-rtl", default="rtl/clock_gate.sv", help="wrapper that names the clock-gate cell")
     parser.add_argument("--rc-table", type=Path, default=Path("tech/rc_fitted.csv"), help="fitted wire RC, used where present")
     parser.add_argument("--rc-only", help="write only the wire estimates from --rc-table, to this file in --out")
-    parser.add_argument("--clock-layers", default="met3 met4",
-                        help="layers whose mean RC estimates clock wires before routing, with --rc-only")
     parser.add_argument("--list-inputs", action="store_true", help="print the input files read, and stop")
     options = parser.parse_args()
 
@@ -460,8 +458,7 @@ def main():
         estimates = layer_estimates(rules, tech_lef, layers)
         vias = via_resistances(tech_lef)
         fitted = read_fitted_rc(options.rc_table, signal, vias)
-        (out / options.rc_only).write_text(rc_script(estimates, vias, fitted, rules, options.rc_table, kit,
-                                                     options.clock_layers))
+        (out / options.rc_only).write_text(rc_script(estimates, vias, fitted, rules, options.rc_table, kit))
         report(f"wrote {out / options.rc_only} from {options.rc_table}")
         return
 
