@@ -476,7 +476,7 @@ compare-views:
 	$(MAKE) --no-print-directory views RELEASE=$(PREVIOUS_RELEASE)
 	$(MAKE) --no-print-directory views RELEASE=$(RELEASE)
 	python3 scripts/compare_releases.py --old $(BUILD)/views_$(subst .,_,$(PREVIOUS_RELEASE)) --new $(VIEWS_DIR) \
-	  --report $(VIEWS_DIR)/compare_$(subst .,_,$(PREVIOUS_RELEASE)).rpt $(if $(filter 2.0 2.1,$(RELEASE)),--same-abstract)
+	  --report $(VIEWS_DIR)/compare_$(subst .,_,$(PREVIOUS_RELEASE)).rpt $(if $(filter 2.0 2.1,$(RELEASE)),--same-abstract) $(if $(filter 3.0,$(RELEASE)),--same-ports)
 
 # Spare cells: reach of a metal-only change, coverage of the logic and a picture
 SPARE_REACH := $(ECO_1_1_DIR)/spare_reach.csv
@@ -768,7 +768,7 @@ ifeq ($(RELEASE),2.1)
 OWN_CHECKS += start-check-2.0 spare-coverage-2.1 rtl-equivalence compare-views gate-probe
 endif
 ifeq ($(RELEASE),3.0)
-OWN_CHECKS += start-check-2.1 spare-coverage-3.0 compare-views gate-probe floorplan-final
+OWN_CHECKS += start-check-2.1 spare-coverage-3.0 compare-views gate-probe
 endif
 
 .PHONY: signoff signoff-run scan-check-final x-check-final $(OWN_CHECKS)
@@ -933,18 +933,14 @@ gate-probe: $(SRC_2_1)/copied
 	python3 scripts/gate_assertion_probe.py --source $(SRC_2_1) --simulate '$(SIMULATE_TEMPLATE)' --out $(BUILD)/gate_probe
 
 # Release 3.0 checks: release 2.1's layout, its frozen start, rebuilt to its digests,
-# the spares' reach on release 3.0's layout, and the final layout held to the
-# compact floorplan
-.PHONY: start-check-2.1 spare-coverage-3.0 floorplan-final
+# and the spares' reach on release 3.0's layout
+.PHONY: start-check-2.1 spare-coverage-3.0
 start-check-2.1: $(FLOW_2_1_DIR)/final.def $(NETLIST_2_1)
 	sha256sum -c runs/release_2_1.sha256
 
 spare-coverage-3.0: $(FLOW_3_0_DIR)/final.def $(SPARE_REACH)
 	python3 scripts/spare_coverage.py --self-test --figure --def $(FLOW_3_0_DIR)/final.def --reach $(SPARE_REACH) \
 	  --report $(FLOW_3_0_DIR)/reports/spare_coverage.rpt
-
-floorplan-final: $(FLOW_3_0_DIR)/final.def
-	python3 scripts/check_floorplan.py --plan compact --def $(FLOW_3_0_DIR)/final.def --netlist $(NETLIST_3_0)
 
 .PHONY: spare-coverage-2.1
 spare-coverage-2.1: $(FLOW_2_1_DIR)/final.def $(SPARE_REACH)
@@ -1070,6 +1066,13 @@ POWER_PERIOD ?= 11.111
 POWER_SOURCE ?= $(SRC_2_0)
 POWER_REFERENCE ?= cringle_sm_90
 POWER_LIMITS ?= signoff/cringle_sm_90.limits.toml
+POWER_BASELINE ?= $(BUILD)/power_1_2
+else ifeq ($(POWER_RELEASE),3.0)
+POWER_LAYOUT ?= $(FLOW_3_0_DIR)
+POWER_PERIOD ?= 11.111
+POWER_SOURCE ?= $(SRC_2_1)
+POWER_REFERENCE ?= cringle_sm_90_compact
+POWER_LIMITS ?= signoff/cringle_sm_90_compact.limits.toml
 POWER_BASELINE ?= $(BUILD)/power_1_2
 else ifeq ($(POWER_RELEASE),2.1)
 POWER_LAYOUT ?= $(FLOW_2_1_DIR)

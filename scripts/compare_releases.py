@@ -45,6 +45,35 @@ def lef_obstructions(text):
     return " ".join(found.group(1).split()) if found else ""
 
 
+def lef_ports(text):
+    """Each pin's direction, use and layers, its edge of the outline and its order along it."""
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.MULTILINE)
+    if not size:
+        fail("no SIZE in the LEF")
+    width, height = float(size.group(1)), float(size.group(2))
+    ports = {}
+    for found in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", text, re.MULTILINE | re.DOTALL):
+        body = found.group(2)
+        direction = re.search(r"DIRECTION\s+(\w+)", body)
+        use = re.search(r"USE\s+(\w+)", body)
+        layers = sorted(set(re.findall(r"^\s*LAYER\s+(\S+)\s*;", body, re.MULTILINE)))
+        rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)
+        if not rect:
+            fail(f"pin {found.group(1)} has no shape")
+        x0, y0, x1, y1 = map(float, rect.groups())
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+        edge = min(distances, key=distances.get)
+        ports[found.group(1)] = {"direction": direction.group(1) if direction else None,
+                                 "use": use.group(1) if use else "SIGNAL", "layers": layers,
+                                 "edge": edge, "along": x if edge in ("south", "north") else y}
+    order = {}
+    for name, port in ports.items():
+        if port["use"] == "SIGNAL":
+            order.setdefault(port["edge"], []).append((port["along"], name))
+    return (width, height), ports, {edge: [name for _, name in sorted(pins)] for edge, pins in order.items()}
+
+
 def liberty_values(text):
     """Every number of every timing and capacitance group, keyed by pin, arc and table."""
     values = {}
@@ -90,6 +119,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--same-abstract", action="store_true",
                         help="fail unless the LEF pins and obstructions are equal")
+    parser.add_argument("--same-ports", action="store_true",
+                        help="fail unless the pins keep their names, directions, layers, edges and order")
     options = parser.parse_args()
 
     lines = [f"Views of {options.new} against {options.old}", ""]
@@ -106,6 +137,24 @@ def main():
         lines.append(f"  pin {name} differs")
     obstructions_equal = lef_obstructions(old_lef) == lef_obstructions(new_lef)
     lines.append(f"LEF: obstructions {'equal' if obstructions_equal else 'differ'}")
+    old_outline, old_ports, old_order = lef_ports(old_lef)
+    new_outline, new_ports, new_order = lef_ports(new_lef)
+    lines.append(f"LEF: outline {old_outline[0]:.2f} x {old_outline[1]:.2f} um before, "
+                 f"{new_outline[0]:.2f} x {new_outline[1]:.2f} um now")
+    moved = sum(1 for name in old_ports if abs(old_ports[name]["along"] - new_ports[name]["along"]) > 0.001)
+    lines.append(f"LEF: {moved} of {len(old_ports)} pins stand at another place along their edge")
+    if options.same_ports:
+        problems = [f"{name} {key}" for name in sorted(old_ports) for key in ("direction", "use", "layers", "edge")
+                    if old_ports[name][key] != new_ports[name][key]]
+        problems += [f"order on the {edge} edge" for edge in sorted(set(old_order) | set(new_order))
+                     if old_order.get(edge) != new_order.get(edge)]
+        for edge, names in sorted(new_order.items()):
+            lines.append(f"LEF: {edge} edge, {len(names)} signal pins, order {'kept' if old_order.get(edge) == names else 'changed'}")
+        lines.append(f"LEF: names, directions, uses, layers, edges and order: "
+                     f"{'equal' if not problems else 'differ: ' + ', '.join(problems[:5])}")
+        if problems:
+            Path(options.report).write_text("\n".join(lines) + "\n")
+            fail(f"the ports differ: {', '.join(problems[:5])}")
     if options.same_abstract and (changed or not obstructions_equal):
         Path(options.report).write_text("\n".join(lines) + "\n")
         fail(f"the abstracts differ: {len(changed)} pins, obstructions {'equal' if obstructions_equal else 'differ'}")
