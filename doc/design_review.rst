@@ -184,3 +184,37 @@ registers its chip select at the rising edge and keeps its word line on while
 its clock is low, so a gate closed exactly after an access would leave the
 row open until the next one. The gates also pass the edge after each access,
 and the reset edges (specification, Release 2.1; R19).
+
+Release 3.0, the compact derivative
+-----------------------------------
+
+The plan of release 3.0 (release 2.1's design in a die at 60% starting
+utilization, with a new floorplan, pins, grid and tree) was reviewed in the
+same way before any layout. The reader worked the outline, edges, gaps,
+pins, grid, timing and tree with the macro abstract's pin sides and the
+kit's track pitches, and found the outline sums sound.
+
+=====  ==============================================  ========  ==============================================  ==============================
+id     failing case                                    severity  fix                                             covered by
+=====  ==============================================  ========  ==============================================  ==============================
+F1     The pin table's centres are fractions of the    serious   The order and groups stay in                    the floorplan check's
+       1.x die: on the new die ``scan_west`` lands               ``flow/pin_order.csv``, and release 3.0 takes   ``streams`` and ``north
+       over ``u_left_odd`` and each stream group 60              its own centres (``flow/pin_centres_3_0.csv``)  groups`` items with their
+       um off its stack, while editing the shared                with the streams under their stacks and the     failing copies (CI); the
+       table moves every earlier release's pins.                 north groups over the inner gaps.               sign-off's frozen
+                                                                                                                 ``pin_order`` (R26); release
+                                                                                                                 2.1 rebuilt to its digests
+F2     ``u_right_odd``'s north edge carries 72 pins    minor     Counted in the east side space on met2 and      R23's counts; trial 2's SRAM
+       in use (its ``dout0`` serves the right                    met4, a soft blockage over the rows above the   read class and congestion
+       bucketer's shadow window), and their nets run             edge, and the port's read timed in the SRAM     (R24): +1.923 ns at global
+       down a side space sized for 20.                           read class.                                     routing, no overflow
+F3     The pointer stack's port 1 faces east, so the   minor     The inner gaps shared by count: 97.98 um west   R23's counts; trial 1's
+       east gap takes two channel mouths.                        (146 nets) and 118.68 um east (176 nets).       overflow along the gaps and
+                                                                                                                 trial 2 with none (R24)
+F4     The static drop rises: the cells' current       minor     The specification states the estimate (0.34%    the sign-off's drop analysis
+       crosses only the band's met5 straps.                      spread, 0.68% at mid-strap) beside 2.1's        (R26)
+                                                                 0.23% and the 3% limit.
+F5     The tree's skew target holds at the tree        minor     The skew reported at the tree stage and         the tree figures of layout A
+       stage, but release 2.1's skew grew to 0.352 ns            routed beside release 2.1's, and the growth     beside release 2.1's, and the
+       routed.                                                   traced in the tree and route reports.           arrival comparison (R25)
+=====  ==============================================  ========  ==============================================  ==============================

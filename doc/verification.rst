@@ -318,6 +318,109 @@ reset none arrives before a take reloads it; its proof frees the array's
 ``advance`` within its own conditions and is refuted on a broken copy whose
 take keeps ``right_pending`` (R19).
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1's RTL and bench in a new layout, so its bench is
+release 2.1's as released, with release 2.1's extra benches, and no test was
+added. The sign-off command draws its mutants from the RTL, so release 3.0's
+draw is release 2.1's. In a run of lock, design, bench, coverage and mutants
+of ``cringle_sm_90_compact`` (the CI's form, R26) all 15 bench runs passed,
+coverage was 99.7% of lines and 99.0% of branches, and the locked bench alone
+caught 27 of 30 and 15 of 20 mutants, against bars of 26 and 14, with the same
+survivors as release 2.1's (0, 1, 92, 96, 97 and 103). Each now has a proof
+under ``make mutant-proofs``, which passed 14 of 14 runs (seven proofs, each
+with its broken copy) in 6 min 55 s.
+
+The three proofs of the odd cells' compares (``odd_occlusion_pair_6``,
+``_8`` and ``odd_upper_skip_pair_12``) are made on a band array of 27 slots,
+the harness's default, not the release's 31. The pairs that they prove lie
+inside the shorter array, but the proofs do not cover the release's
+configuration as built.
+
+Slot -1 source after an advance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edge cell computes slot -1 one clock ahead of slot pair 0. After an
+advance it charges the occluded left point to slot 0 of the previous left
+point, which slot pair 0's even cell computes. When that pair computes in
+the same clock, the edge cell takes the pair's new value, and only when the
+pair is idle does it add the penalty to the pair's register. Mutant 1 forces
+bit 2 of that register's operand, so it can change the edge cell's value
+only on an advancing step that follows a clock without a step.
+
+No input of the block gives such a step, so no directed case can be
+written for it. An advance needs a valid left point past the row's first,
+and from a row's first point on the candidate gate issues one point per
+clock until the row's last. The left reads never wait for credit, so the
+left point queue never runs dry before the row's last point. The right
+point queue never runs dry while an advance waits for it, so the left point
+is never held. Every advancing step therefore follows a step of the same
+row, slot pair 0 computes in its clock and the edge cell takes the pair's
+new value. An advancing step is never a row's first either, because a take
+and a shift never meet.
+
+``make mutant-proofs`` proves this as ``edge_advance_source``. The candidate
+gate drives one band array of release 2.1, wired as the block wires them, on
+the same clock and reset. The mutant's edge cell runs beside the original,
+on the original's inputs and with registers of its own. While the two
+cells' registers are equal, the mutant array is the original array, because
+the edge cell has no other output. The proof shows ``value`` and
+``value_previous`` equal on every clock edge for any input of the gate, with
+resets at any time and with the scan enable and test mode free, and
+k-induction closes at depth 7. The invariants it needs are proved with it:
+every advancing step has slot pair 0 busy and is not a row's first, a row's
+left points follow one another without a gap, and the queue invariants of
+``left_queue_hold`` hold.
+
+=========================  ====================================================  ==================================================
+proof                      what is proved                                        what is assumed
+=========================  ====================================================  ==================================================
+``edge_advance_source``    with bit 2 of the slot -1 source's advance operand    the first cycle is in reset, and the two edge
+                           stuck at 1, the edge cell holds the original's        cells' registers are equal at power-up
+                           registers for any input of the candidate gate that
+                           drives the array
+=========================  ====================================================  ==================================================
+
+The harness makes two cuts and no assumption on the gate's inputs. The
+gate's advance decision and pair filters are freed as in
+``left_queue_hold``, with the advance still within its own conditions (a
+valid left point past the row's first and an occupied window entry 0). The
+even value and the new value that slot pair 0 hands to the edge cell are
+freed too, and both edge cells read the same free values, so the proof
+holds for any scores and any state of the band. Both cuts are sound,
+because the real signals are among the free values and the two cells see
+the same ones until they first differ. The clock gates are modelled as the
+kit's cell, with the enable latched while the clock is low. The proof holds
+for the gate as configured, with 31 slots, six queue entries and a read
+latency of four cycles.
+
+The broken copy gives the gate's point queues five entries in place of six,
+and its run must find a trace on which the edge cell differs:
+
+=========================  ==================================================  ==============================================
+proof                      broken copy                                         result
+=========================  ==================================================  ==============================================
+``edge_advance_source``    the candidate gate's point queues with five         refuted: ``value`` differs in cycle 18,
+                           entries                                             counted from reset
+=========================  ==================================================  ==============================================
+
+In the refuting trace the left point queue runs dry in the middle of a row,
+so the next advancing step follows a clock without a step and the mutant's
+edge cell adds the penalty to the forced operand (269 against the
+original's 265). The gap comes from the left queue, which the earlier
+reasoning did not name. With six entries neither queue runs dry.
+
+No test can kill this mutant, so it stays a survivor of the sign-off's
+draw, now with a proof. Its status in release 3.0:
+
+====================================================  ====================================================
+mutant (release 2.1's draw)                           status
+====================================================  ====================================================
+1: slot -1 source after an advance, bit 2 stuck at 1  changes no register or output: proved by
+                                                      ``edge_advance_source``
+====================================================  ====================================================
+
 Coverage and mutants
 --------------------
 
@@ -425,12 +528,9 @@ Some points remain unproved. The backtrace's schedule rule and the gate's
 third hand-over rule rest on the testbench's assertions. The proofs are made on
 the RTL with a behavioural model of the clock gate cell, and timing analysis
 alone shows that the enable meets the cell's setup time. The array clock
-gate's, the bucketer's and the slot -1 mutants have no proof.
-
-The slot -1 mutant is a weakness: the array's handling of a gap right before an
-advance is reached by no test of the block. Stimulus with rows that open
-with occluded points and advances was added for it (the ``advance`` run and
-two of the model's cases) and does not reach it.
+gate's and the bucketer's mutants have no proof. The slot -1 mutant is
+reached by no test of the block; its proof came with release 3.0 (Release
+3.0).
 
 The project's own checks
 ------------------------
@@ -474,7 +574,7 @@ script                                  what it holds
                                         hold at ff; the arrival shift of each
 ``scripts/compare_gds_layers.py``       the layers that differ between two GDS files, and
                                         no cell or instance other than a via differs
-``scripts/mutant_proofs.py``            two surviving mutants change no register and no
+``scripts/mutant_proofs.py``            each proved survivor changes no register and no
                                         output (k-induction, ``make mutant-proofs``); each
                                         broken copy is refuted
 ======================================  ===================================================
@@ -596,5 +696,5 @@ Not checked
   probe runs the workload test alone for each breakage. The proofs of the
   odd cells' compares assume the candidate gate's order of steps and are
   made on the RTL with a behavioural clock gate model. Mutant 1 (slot -1)
-  still has neither a test nor a proof. Its spare cells leave 7 repair
+  had neither a test nor a proof until release 3.0 (Release 3.0). Its spare cells leave 7 repair
   buffers beyond a kind's reach, placed after the spares were laid.
