@@ -39,6 +39,10 @@ R20    2e7566d   sign-off (F)     +0.410    0      +0.112    0         0        
 R20    c8153cf   global route G   n/a       n/a    n/a       6         n/a         n/a
 R21    a4fc76d   sign-off (H)     +1.029    0      +0.114    0         0           538,732
 R22    24fa940   release          +1.029    0      +0.114    0         0           538,732
+R24    trial     global route 1   +0.287    0      +0.125    38        n/a         n/a
+R24    trial     global route 2   +0.385    0      +0.110    0         n/a         n/a
+R25    c987f84   final (A)        +0.444    0      +0.127    0         0           n/a
+R26    c987f84   sign-off (A)     {{SETUP}}    0      {{HOLD}}    0         {{DRC}}           {{AREA}}
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
@@ -84,6 +88,13 @@ own, against the stage's period, and overflow is counted in tracks over the
 adjusted capacity after the router's last pass. R21 is layout H, signed
 off, and R22 its release run.
 
+R23 to R27 are release 3.0, the compact derivative of release 2.1, at
+11.111 ns. R23 counts the nets that cross the spaces beside the stacks. R24's
+rows are the trials judged at global routing: trial 1 with the gaps full of
+logic, trial 2 with soft blockages beside the stacks. R25 is layout A, trial
+2 routed, and R26 its sign-off. Trial 2's settings were committed with layout
+A's at ``05c4ab0``; a rebuild at ``c987f84`` gave the same final DEF.
+
 Records:
 
 - R01 First synthesis and the band width
@@ -108,3 +119,7 @@ Records:
 - R20 Release 2.1 layout
 - R21 Release 2.1 sign-off
 - R22 Release 2.1 run
+- R23 Release 3.0 floorplan counts
+- R24 Release 3.0 trials at global routing
+- R25 Release 3.0 layout
+- R26 Release 3.0 sign-off

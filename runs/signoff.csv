@@ -74,3 +74,18 @@ cringle_sm_90_lp,setup_slack_ns,1.02867
 cringle_sm_90_lp,synth_cells,37935
 cringle_sm_90_lp,timed_endpoints,30803
 cringle_sm_90_lp,wire_length_um,2.31807e+06
+cringle_sm_90_compact,bench_row_interval_cycles,284
+cringle_sm_90_compact,bench_row_latency_cycles,581
+cringle_sm_90_compact,cell_area_um2,532179
+cringle_sm_90_compact,core_area_um2,3.43942e+06
+cringle_sm_90_compact,die_area_um2,3.52059e+06
+cringle_sm_90_compact,excepted_endpoints,214
+cringle_sm_90_compact,exceptions,15
+cringle_sm_90_compact,hold_slack_ns,0.113265
+cringle_sm_90_compact,max_delays_ns,151.111
+cringle_sm_90_compact,period_ns,11.111
+cringle_sm_90_compact,power_mw,76.5629
+cringle_sm_90_compact,setup_slack_ns,0.764858
+cringle_sm_90_compact,synth_cells,37935
+cringle_sm_90_compact,timed_endpoints,30716
+cringle_sm_90_compact,wire_length_um,2.58671e+06
