@@ -1561,6 +1561,21 @@ net, about 1.17 mA a strap on 41.8 ohm. Fed at both ends, that is 6.1 mV
 (0.34%) with the load spread along the strap and 12.2 mV (0.68%) with all of
 it at mid-strap, against 0.23% in release 2.1 and the 3% limit.
 
+Layout
+~~~~~~
+
+``make final-3.0`` runs release 2.1's stage scripts in ``build/flow_3_0`` with
+release 2.1's netlist, wire fit, stage margins and settings, and these of its
+own (``FLOW_3_0_SETTINGS``): the compact plan (``FLOORPLAN_PLAN=compact``,
+``FLOORPLAN_WEST_GAP=97.98``), the pin centres above, and soft blockages over
+the four spaces beside the stacks from the band to the north space, open for
+60 um on each side of the channel mouths. The placer had filled the spaces
+from end to end, and global routing overflowed along them (R24). Each SRAM
+port gate is placed clear of a tie cell's padding. The tree, spares and SRAM
+gates follow release 2.1's rules. The sign-off's frozen check holds the pin
+order against release 2.1's final DEF, and ``make signoff`` signs release 3.0
+off with ``signoff/cringle_sm_90_compact.toml``.
+
 History
 -------
 

@@ -698,3 +698,10 @@ Not checked
   made on the RTL with a behavioural clock gate model. Mutant 1 (slot -1)
   had neither a test nor a proof until release 3.0 (Release 3.0). Its spare cells leave 7 repair
   buffers beyond a kind's reach, placed after the spares were laid.
+- Release 3.0: the routed skew of ``core_clk`` (0.422 ns at ss) exceeds the
+  0.2 ns that the tree is built to; its cause, the trunk's routing on met2,
+  is stated and not fixed (R25). ``u_right_odd``'s port 0 read capture
+  stands at the top of the band rather than beside its pins. The compact
+  floorplan check reads placed layouts; the routed layout is held by the
+  sign-off command's placement and frozen checks and by the scan shift check.
+  Two repair buffers stand beyond a spare kind's reach.

@@ -42,7 +42,7 @@ R22    24fa940   release          +1.029    0      +0.114    0         0        
 R24    trial     global route 1   +0.287    0      +0.125    38        n/a         n/a
 R24    trial     global route 2   +0.385    0      +0.110    0         n/a         n/a
 R25    c987f84   final (A)        +0.444    0      +0.127    0         0           n/a
-R26    c987f84   sign-off (A)     {{SETUP}}    0      {{HOLD}}    0         {{DRC}}           {{AREA}}
+R26    c987f84   sign-off (A)     +0.765    0      +0.113    0         0           532,179
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
