@@ -488,3 +488,56 @@ Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 25 MHz. Chains 0 to 7 are in ``core_clk`` and chain 8 in ``ring_clk``; no
 chain mixes clocks. Each chain ends on a register with a reset, so
 ``scan_out`` is defined after reset in functional mode too.
+
+Release 3.0
+-----------
+
+Release 3.0 is the compact derivative of release 2.1, for the chip's next
+floorplan. Its function, ports, clocks, modes and port budgets are release
+2.1's: ``core_clk`` at 11.111 ns (90 MHz) at ss, 1.60 V, 100 C, the same
+constraints, and the same 155 pins with the same names, directions, layers
+and edges in the same order (``make compare-views``, R26). What changes for
+you is the abstract:
+
+- The die is 2366.24 x 1487.84 um (3,520,587 um2), against release 2.1's
+  2721.82 x 1710.88 um, 24.4% less.
+- The pins stand at new places along the same edges: the left and right
+  stream groups under the left and right SRAM stacks (centred at 391.7 and
+  1974.6 um), the match group at the die's centre, the clock and reset just
+  west of it, ``scan_west`` and the ring over the gap west of the pointer
+  stack (745 to 819 um) and ``scan_east`` over the gap east of it (1553 to
+  1594 um), all on met2. Take the pin shapes from the new LEF.
+- The SRAMs stand in three stacks under the north edge and the logic in a band
+  along the south edge, so the obstructions are new.
+- The supply enters at both ends of every met5 strap, at x = 11.12 and
+  2355.12 um, at the heights that ``signoff/cringle_sm_compact.common.toml``
+  lists. The static drop estimate is 0.255% of the worst rail (0.23% in
+  release 2.1), against 3%.
+
+Take its GDS, LEF, netlist and timing views whole from ``build/views_3_0``;
+nothing of release 2.1's layout is reused. Plan the supply for 86.2 mW with
+rows at the video rate and for 106.4 mW with rows back to back (109.3 mW
+once steady), 2.6 to 3.5 mW over release 2.1, from the longer wires of the
+compact band (``make power-windows``, R26).
+
+=============================================  ======================  ======================
+item                                           release 2.1             release 3.0
+=============================================  ======================  ======================
+die, um                                        2721.82 x 1710.88       2366.24 x 1487.84
+``core_clk`` period                            11.111 ns               11.111 ns
+stream and match ports, outside the block      5.3 ns                  5.3 ns
+setup slack at ss, hold slack at ff            +1.029 ns, +0.114 ns    +0.765 ns, +0.113 ns
+power at the workload (estimate)               74.3 mW                 76.6 mW
+power, rows at the video rate (estimate)       83.7 mW                 86.2 mW
+power, rows back to back (estimate)            103.1 mW                106.4 mW
+static drop, worst rail (estimate)             0.23%                   0.255%
+SRAM power for the drop analysis               3.6 mW each             3.6 mW each
+=============================================  ======================  ======================
+
+The port budgets still count from the mean clock arrival at the port
+registers. Release 3.0's tree is longer than release 2.1's: at ss the port
+registers' clock arrives at 4.21 ns on average (2.1: 3.74 ns), at tt at 2.33
+ns and at ff at 1.55 ns (sign-off's clock check, R26), so deliver the
+front-end's clock at the new mean of each corner, or take the arrivals from
+the release's Liberty views.
+

@@ -43,6 +43,7 @@ R24    trial     global route 1   +0.287    0      +0.125    38        n/a      
 R24    trial     global route 2   +0.385    0      +0.110    0         n/a         n/a
 R25    c987f84   final (A)        +0.444    0      +0.127    0         0           n/a
 R26    c987f84   sign-off (A)     +0.765    0      +0.113    0         0           532,179
+R27    e31793d   release          +0.765    0      +0.113    0         0           532,179
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
@@ -92,7 +93,7 @@ R23 to R27 are release 3.0, the compact derivative of release 2.1, at
 11.111 ns. R23 counts the nets that cross the spaces beside the stacks. R24's
 rows are the trials judged at global routing: trial 1 with the gaps full of
 logic, trial 2 with soft blockages beside the stacks. R25 is layout A, trial
-2 routed, and R26 its sign-off. Trial 2's settings were committed with layout
+2 routed, R26 its sign-off and R27 its release run. Trial 2's settings were committed with layout
 A's at ``05c4ab0``; a rebuild at ``c987f84`` gave the same final DEF.
 
 Records:
@@ -123,3 +124,4 @@ Records:
 - R24 Release 3.0 trials at global routing
 - R25 Release 3.0 layout
 - R26 Release 3.0 sign-off
+- R27 Release 3.0 run
