@@ -86,6 +86,13 @@ max = 300
 figure = "bench_max_row_latency_cycles"
 max = 640
 
+# Outline, 1.6:1 at 45% starting utilization of the frozen RTL's netlist:
+# core 2307.82 x 1441.60 um, die 2328.06 x 1463.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 3406200
+max = 3407400
+
 # Power at the workload no higher than the 75 MHz part's 82.8 mW, on the same analysis:
 # the bench's sustained run, the SRAMs' typical view and 3.6 mW per SRAM
 [[goal]]
