@@ -181,7 +181,7 @@ LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_
 ROUTE_STAGES := clock_tree global_route detailed_route
 ROUTE_SHARED := $(FLOW_SCRIPTS)/route_common.tcl $(FLOW_SCRIPTS)/antenna_check.tcl scripts/check_sram_clock_order.py
 FINAL_SCRIPTS := $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/stream_gds.py
-FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) spares sram_gates export eco views,$(FLOW_SCRIPTS)/$(stage).tcl) \
+FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) spares sram_gates export eco views views_readback views_compare,$(FLOW_SCRIPTS)/$(stage).tcl) \
   $(ROUTE_SHARED) $(FINAL_SCRIPTS) $(FLOW_SCRIPTS)/pin_centres_4_0.csv, $(sort $(wildcard $(FLOW_SCRIPTS)/*.tcl $(FLOW_SCRIPTS)/*.py $(FLOW_SCRIPTS)/*.csv))) \
   $(LAYOUT_HOOKS)
 
@@ -560,7 +560,7 @@ compare-views:
 	$(MAKE) --no-print-directory views RELEASE=$(PREVIOUS_RELEASE)
 	$(MAKE) --no-print-directory views RELEASE=$(RELEASE)
 	python3 scripts/compare_releases.py --old $(BUILD)/views_$(subst .,_,$(PREVIOUS_RELEASE)) --new $(VIEWS_DIR) \
-	  --report $(VIEWS_DIR)/compare_$(subst .,_,$(PREVIOUS_RELEASE)).rpt $(if $(filter 2.0 2.1,$(RELEASE)),--same-abstract) $(if $(filter 3.0,$(RELEASE)),--same-ports)
+	  --report $(VIEWS_DIR)/compare_$(subst .,_,$(PREVIOUS_RELEASE)).rpt $(if $(filter 2.0 2.1,$(RELEASE)),--same-abstract) $(if $(filter 3.0 4.0,$(RELEASE)),--same-ports)
 
 # Spare cells: reach of a metal-only change, coverage of the logic and a picture
 SPARE_REACH := $(ECO_1_1_DIR)/spare_reach.csv
@@ -911,7 +911,7 @@ ifeq ($(RELEASE),3.0)
 OWN_CHECKS += start-check-2.1 spare-coverage-3.0 compare-views gate-probe
 endif
 ifeq ($(RELEASE),4.0)
-OWN_CHECKS += start-check-2.1 start-check-3.0 spare-coverage-4.0 rtl-equivalence gate-probe-4.0
+OWN_CHECKS += start-check-2.1 start-check-3.0 spare-coverage-4.0 rtl-equivalence gate-probe-4.0 compare-views
 RELEASE_SRAM_MODELS := $(SRAM_1K_MODEL)
 x-check-final: $(SRC_4_0)/copied
 endif
@@ -1007,6 +1007,29 @@ OWN_CHECKS += overflow-figure
 
 overflow-figure: $(RELEASE_FLOW_DIR)/global_route.odb
 	python3 scripts/check_overflow.py --self-test --figure $(RELEASE_FLOW_DIR)/global_route.log
+
+# Clock trunk share outside the trunk layers, on the release's routed layout
+# The plan holds every clock net that reaches no register or macro clock pin to
+# met3 and met4, with at most 5% of that wire outside them for pin access. Release
+# 3.0's layout, whose trunks run 42% on met2, must fail the same check first.
+.PHONY: trunk-share
+ifeq ($(RELEASE),4.0)
+OWN_CHECKS += trunk-share
+endif
+TRUNK_CHECK_RUN = env TECH_DIR=$(TECH_DIR) SRAM_SETUP=$(2) TRUNK_DB=$(1) TRUNK_LAYERS="met3 met4" \
+  TRUNK_MAX_OUTSIDE_PERCENT=5 TRUNK_REPORT=$(3) THREADS=$(THREADS) $(call LAYOUT_RUN,scripts/clock_trunk_layers.tcl)
+
+trunk-share: $(RELEASE_DIR)/final.def $(FLOW_3_0_DIR)/final.def scripts/clock_trunk_layers.tcl
+	@mkdir -p $(CHECKS_DIR)/trunk
+	$(call TRUNK_CHECK_RUN,$(FLOW_3_0_DIR)/final.odb,,$(CHECKS_DIR)/trunk/release_3_0.csv) > $(CHECKS_DIR)/trunk/release_3_0.log 2>&1 \
+	  && { echo "trunk-share: self-test FAIL, release 3.0's trunk on met2 passed"; exit 1; } || true
+	grep -q "lies outside met3 met4, over the 5% limit" $(CHECKS_DIR)/trunk/release_3_0.log \
+	  || { tail -n 5 $(CHECKS_DIR)/trunk/release_3_0.log; echo "trunk-share: self-test did not end on the limit"; exit 1; }
+	@grep -h "clock_trunk_layers: [0-9]* um of trunk wire" $(CHECKS_DIR)/trunk/release_3_0.log
+	@echo "trunk-share: self-test PASS, release 3.0's layout fails the limit"
+	$(call TRUNK_CHECK_RUN,$(RELEASE_DIR)/final.odb,$(SRAM_1K_SETUP),$(CHECKS_DIR)/trunk/release.csv) > $(CHECKS_DIR)/trunk/release.log 2>&1 \
+	  || { grep -h "clock_trunk_layers: .* has \|Error" $(CHECKS_DIR)/trunk/release.log; echo "trunk-share: FAIL"; exit 1; }
+	@grep -h "clock_trunk_layers: [0-9]* um of trunk wire\|PASS" $(CHECKS_DIR)/trunk/release.log
 
 # Stage margins and layout figures of the run
 stage-margins: $(RELEASE_FLOW_DIR)/final.def

@@ -541,3 +541,144 @@ ns and at ff at 1.55 ns (sign-off's clock check, R26), so deliver the
 front-end's clock at the new mean of each corner, or take the arrivals from
 the release's Liberty views.
 
+Release 4.0
+-----------
+
+Release 4.0 is the 128-point derivative of release 3.0, for camera pairs
+whose rows carry at most 128 edge points per image. Its ports, clocks, modes,
+constraints and port budgets are release 3.0's: ``core_clk`` at 11.111 ns
+(90 MHz) at ss, 1.60 V, 100 C, and the same 155 pins with the same names,
+directions, uses, layers and edges in the same order (``make compare-views
+RELEASE=4.0``). The row cap, the memories and the abstract are new.
+
+The figures below come from layout B of R30, built at ``5bbecb8``, and from
+the views written from it by ``make views RELEASE=4.0``. The layout's digests
+are in ``runs/r30_layout_b.sha256`` and, for the views, in
+``build/views_4_0/layout.sha256``. If the release is laid out again, take the
+figures again from its views.
+
+Rows longer than 128 points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps at most 128 points of a row per image, the first 128
+non-null beats. You can still send a longer row, and the block takes every
+beat of it up to TLAST. It drops the non-null beats after the 128th and sets
+the sticky flag ``left_overflow`` or ``right_overflow`` (ring bits 41 and 42),
+which reads 1 until an update with ``clear_status`` clears it. Only the kept
+points are matched, and the row's matches end with TLAST as usual.
+
+Pacing counts every beat of a row, so a beat numbered above 144 (counting
+from 0) waits until the sweep of the row ahead and the walk of the row two
+ahead have ended. A longer row therefore takes longer to be accepted than a
+row within the cap. The row interval of 156 cycles and the latency of
+325 cycles (1.73 and 3.61 us at 90 MHz, R30 bench) hold for rows within the
+cap.
+
+.. note::
+
+   Placeholder, not yet measured. The stalled-sink depth, the number of
+   matches that the block holds while ``m_match_tready`` is low before its
+   stream ports stop taking beats, will be stated here. Until then, do not
+   rely on the block holding a whole row's 128 matches.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2328.06 x 1463.36 um (3,406,790 um2), 3.2% less than release
+3.0's 2366.24 x 1487.84 um. The pins stand at new places along the same
+edges, all on met2, and you should take their shapes from the new LEF:
+
+==============================  =====  ====  ======================
+group                           edge   pins  x, um
+==============================  =====  ====  ======================
+left stream                     south  36    478.17 to 639.17
+``core_clk``, ``core_rst_n``    south  2     975.43 to 980.03
+match                           south  52    1046.73 to 1281.33
+right stream                    south  36    1689.35 to 1850.35
+``scan_west`` and the ring      north  17    815.35 to 889.41
+``scan_east``                   north  10    1437.27 to 1478.67
+==============================  =====  ====  ======================
+
+The stream groups stand under the left and right SRAM stacks, the match group
+at the die's centre and the north pins over the gaps beside the pointer
+stack. As in release 3.0, the abstract obstructs every layer from nwell to
+met5 over the whole outline, so route nothing of the chip across the block.
+
+Macros
+~~~~~~
+
+The six SRAMs are the kit's 1 kbyte macro,
+``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x 397.5 um), in place of
+release 3.0's 2 kbyte macro. The chip's GDS merge and LVS must therefore hold
+the 1 kbyte macro's views. The SRAM wrappers stand in a generate scope, so
+the instances are named ``memories.u_left_even.u_macro`` and so on. The
+three stacks stand over the middle of the logic band, under the north edge:
+
+===================================  ======  =====================
+instance                             orient  lower left, um
+===================================  ======  =====================
+``memories.u_left_even.u_macro``     R0      (318.78, 541.70)
+``memories.u_left_odd.u_macro``      MX      (318.78, 1010.90)
+``memories.u_pointer_low.u_macro``   R0      (906.20, 541.70)
+``memories.u_pointer_high.u_macro``  MX      (906.20, 1010.90)
+``memories.u_right_even.u_macro``    MY      (1529.96, 541.70)
+``memories.u_right_odd.u_macro``     R180    (1529.96, 1010.90)
+===================================  ======  =====================
+
+Supply
+~~~~~~
+
+The block's supply pins are its met5 straps, 1.6 um wide at a pitch of
+27.2 um, 53 of each net. The ``VPWR`` straps lie at y = 38.08 um and every
+27.2 um up to 1452.48 um, the ``VGND`` straps 13.6 um below each (24.48 to
+1438.88 um), all from x = 10.12 to 2317.94 um. Connect the chip's grid to
+both ends of every strap, at the east and west edges. The sign-off's drop
+analysis feeds each strap 1 um inside both ends, at x = 11.12 and
+2316.94 um, 106 points a net, and found 0.176% of the worst rail against 3%
+(R30, estimate).
+
+Plan the supply for 97.35 mW, the steady figure of rows back to back (R30
+``make power-windows``, estimate), against release 3.0's 109.3 mW. Rows at
+the video rate draw 53.04 mW in the sign-off's analysis (R30, estimate). Each
+SRAM is taken at 3.6 mW, the 2 kbyte macro's figure held for the smaller one
+as a bound (Cringle-SM specification, Release 4.0), and every power figure
+rests on the SRAMs' typical-only view.
+
+Clocks
+~~~~~~
+
+The tree is shorter than release 3.0's, so deliver the front-end's clock at
+the new mean of each corner. The table gives the mean insertion delay to the
+register clock pins, SRAM pins left out, nominal and without derates, from
+``build/views_4_0/cringle_sm_CORNER_clocks.rpt``, and the sign-off's mean
+arrival at the port registers (``clock_arrival``, R30), from which the port
+budgets count:
+
+============  ===============  ==============  ========================
+clock         corner           mean, ns        port registers' mean, ns
+============  ===============  ==============  ========================
+``core_clk``  ss 1.60 V 100 C  3.498           3.676
+``core_clk``  tt 1.80 V 25 C   1.917           2.039
+``core_clk``  ff 1.95 V -40 C  1.275           1.357
+``ring_clk``  ss 1.60 V 100 C  2.194           2.328
+``ring_clk``  tt 1.80 V 25 C   1.212           1.299
+``ring_clk``  ff 1.95 V -40 C  0.812           0.870
+============  ===============  ==============  ========================
+
+At ss the port registers' clock arrives 0.53 ns earlier than in release 3.0
+(4.21 ns). The skew of ``core_clk`` over its registers is 0.264 ns at ss in
+the same report.
+
+Views
+~~~~~
+
+Take the GDS, LEF, netlist and timing views whole from ``build/views_4_0``.
+Nothing of release 3.0's layout is reused. ``make views RELEASE=4.0`` read
+every view back in six sessions without an error or a warning, and its
+self-test caught all 26 broken copies. ``make compare-views RELEASE=4.0``
+held the ports to release 3.0's and wrote the differences to
+``build/views_4_0/compare_3_0.rpt``: the outline, every pin's place, the
+supply straps, the obstructions and the macros with their places. Every port arc of the three
+models differs from release 3.0's. The largest change is the setup of
+``ring_shift`` to ``ring_clk`` at ss, 1.59 ns shorter, well inside the 45 ns
+of the ring's input budget.

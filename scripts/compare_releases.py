@@ -6,6 +6,11 @@ import re
 import sys
 from pathlib import Path
 
+try:
+    import klayout.db as layout_db
+except ImportError:
+    layout_db = None
+
 CORNERS = ("slow", "typical", "fast")
 
 
@@ -43,6 +48,71 @@ def lef_obstructions(text):
     """The OBS block of a LEF, without its whitespace."""
     found = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", text, re.MULTILINE | re.DOTALL)
     return " ".join(found.group(1).split()) if found else ""
+
+
+def obstruction_layers(text, outline):
+    """Each obstructed layer of a LEF with its shape count, and whether one shape is the outline."""
+    found = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", text, re.MULTILINE | re.DOTALL)
+    if not found:
+        return "none"
+    layers = {}
+    layer = None
+    for statement in found.group(1).split(";"):
+        words = statement.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+            layers.setdefault(layer, [])
+        elif words[:1] == ["RECT"] and layer:
+            layers[layer].append(tuple(float(word) for word in words[1:5]))
+        elif words:
+            fail(f"obstruction statement not understood: {' '.join(words)}")
+    whole = (0.0, 0.0) + outline
+    parts = []
+    for name, rects in layers.items():
+        parts.append(f"{name} {'whole outline' if rects == [whole] else f'{len(rects)} shapes'}")
+    return ", ".join(parts)
+
+
+def supply_straps(ports, text):
+    """Shape count, layers and extent of each supply pin of a LEF."""
+    straps = {}
+    for found in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", text, re.MULTILINE | re.DOTALL):
+        if ports[found.group(1)]["use"] not in ("POWER", "GROUND"):
+            continue
+        rects = [tuple(map(float, rect)) for rect in
+                 re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", found.group(2))]
+        centres = sorted((y0 + y1) / 2 for _, y0, _, y1 in rects)
+        straps[found.group(1)] = (f"{len(rects)} shapes on {', '.join(ports[found.group(1)]['layers'])}, "
+                                  f"x = {min(r[0] for r in rects):.2f} to {max(r[2] for r in rects):.2f} um, "
+                                  f"y = {centres[0]:.2f} to {centres[-1]:.2f} um")
+    return straps
+
+
+ORIENTATIONS = {"r0": "R0", "r90": "R90", "r180": "R180", "r270": "R270", "m0": "MX", "m90": "MY"}
+
+
+def gds_macros(path):
+    """Every named instance of the GDS top cell that is not a standard cell: name, master, orientation
+    and lower left."""
+    if layout_db is None:
+        fail("the klayout module is missing, so the GDS cannot be read")
+    if not Path(path).is_file():
+        fail(f"missing {path}")
+    layout = layout_db.Layout()
+    layout.read(str(path))
+    macros = {}
+    for instance in layout.top_cell().each_inst():
+        name = instance.property(1)
+        master = instance.cell.name
+        if name is None or master.startswith("sky130_fd_sc_hd__"):
+            continue
+        transform = instance.dcplx_trans
+        orientation = ORIENTATIONS.get(str(transform).split()[0], str(transform).split()[0])
+        box = instance.dbbox()
+        macros[str(name)] = (master, orientation, box.left, box.bottom)
+    if not macros:
+        fail(f"no macro in {path}")
+    return macros
 
 
 def lef_ports(text):
@@ -143,6 +213,28 @@ def main():
                  f"{new_outline[0]:.2f} x {new_outline[1]:.2f} um now")
     moved = sum(1 for name in old_ports if abs(old_ports[name]["along"] - new_ports[name]["along"]) > 0.001)
     lines.append(f"LEF: {moved} of {len(old_ports)} pins stand at another place along their edge")
+    for edge in sorted(set(old_order) | set(new_order)):
+        spans = [f"{ports[names[0]]['along']:.2f} to {ports[names[-1]]['along']:.2f} um" if names else "none"
+                 for ports, names in ((old_ports, old_order.get(edge, [])), (new_ports, new_order.get(edge, [])))]
+        lines.append(f"LEF: {edge} edge signal pins from {spans[0]} before, {spans[1]} now")
+    old_straps, new_straps = supply_straps(old_ports, old_lef), supply_straps(new_ports, new_lef)
+    for name in sorted(set(old_straps) | set(new_straps)):
+        lines.append(f"LEF: {name} {old_straps.get(name, 'missing')} before, {new_straps.get(name, 'missing')} now")
+    lines.append(f"LEF: obstructions before: {obstruction_layers(old_lef, old_outline)}")
+    lines.append(f"LEF: obstructions now: {obstruction_layers(new_lef, new_outline)}")
+
+    # Macros of each GDS, paired by name with or without a generate scope
+    old_macros = gds_macros(Path(options.old, "cringle_sm.gds"))
+    new_macros = gds_macros(Path(options.new, "cringle_sm.gds"))
+    for label, macros in (("before", old_macros), ("now", new_macros)):
+        masters = sorted(set(master for master, *_ in macros.values()))
+        lines.append(f"GDS: {len(macros)} macros {label}, "
+                     f"{', '.join(f'{sum(m[0] == master for m in macros.values())} {master}' for master in masters)}")
+    for name in sorted(new_macros):
+        old_name = next((old for old in old_macros if name == old or name.endswith("." + old)), None)
+        _, orientation, x, y = new_macros[name]
+        before = "none" if old_name is None else "{1} at ({2:.2f}, {3:.2f})".format(*old_macros[old_name])
+        lines.append(f"GDS: {name} {orientation} at ({x:.2f}, {y:.2f}) um, before {before}")
     if options.same_ports:
         problems = [f"{name} {key}" for name in sorted(old_ports) for key in ("direction", "use", "layers", "edge")
                     if old_ports[name][key] != new_ports[name][key]]
