@@ -23,7 +23,51 @@ proc read_stage_corners {stage} {
   read_sdc $::env(SDC)
   source $rc_script
   set_routing_layers -signal $min_signal_layer-$max_signal_layer {*}[clock_trunk_range]
+  route_gate_feeds_as_trunk
   set_dont_use $dont_use_cells
+}
+
+# Hold the clock nets that feed clock gates to the trunk layers as well
+# The router takes a net that reaches a clock gate's latch as a leaf net, so the
+# nets from the tree to the SRAM port gates, which also feed leaf buffers and run
+# up to 900 um to the north edge, went 60% on met2 (R31). The trunk is every
+# clock net that reaches no register or macro clock pin, and each is given the
+# trunk layers by name.
+proc route_gate_feeds_as_trunk {} {
+  if {![info exists ::env(CLOCK_TRUNK_LAYERS)] || $::env(CLOCK_TRUNK_LAYERS) eq ""} {
+    return
+  }
+  lassign $::env(CLOCK_TRUNK_LAYERS) low high
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [string map {\\ {}} [get_full_name $pin]] 1
+  }
+  set gate_master [[ord::get_db] findMaster $::clock_gate_cell]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set feeds_gate 0
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $clock_pins $pin]} {
+        set leaf 1
+        break
+      }
+      if {[[$iterm getInst] getMaster] eq $gate_master && [[$iterm getMTerm] getName] eq "CLK"} {
+        set feeds_gate 1
+      }
+    }
+    if {$feeds_gate && !$leaf} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[llength $nets] > 0} {
+    route_nets_on_layers $nets $low $high
+  }
+  puts "clock trunks: [llength $nets] nets that feed clock gates held to $low to $high"
 }
 
 # Give the clock trunks the layers of a release's settings (CLOCK_TRUNK_LAYERS,
