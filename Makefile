@@ -181,7 +181,7 @@ LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_
 ROUTE_STAGES := clock_tree global_route detailed_route
 ROUTE_SHARED := $(FLOW_SCRIPTS)/route_common.tcl $(FLOW_SCRIPTS)/antenna_check.tcl scripts/check_sram_clock_order.py
 FINAL_SCRIPTS := $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/stream_gds.py
-FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) spares sram_gates export eco views views_readback views_compare,$(FLOW_SCRIPTS)/$(stage).tcl) \
+FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) spares sram_gates export eco clock_skew views views_readback views_compare,$(FLOW_SCRIPTS)/$(stage).tcl) \
   $(ROUTE_SHARED) $(FINAL_SCRIPTS) $(FLOW_SCRIPTS)/pin_centres_4_0.csv, $(sort $(wildcard $(FLOW_SCRIPTS)/*.tcl $(FLOW_SCRIPTS)/*.py $(FLOW_SCRIPTS)/*.csv))) \
   $(LAYOUT_HOOKS)
 
@@ -456,8 +456,21 @@ $(FLOW_4_0_DIR)/global_route_overflow.txt: $(FLOW_4_0_DIR)/global_route.odb scri
 	grep -v "self-test PASS" $@.new > $@ && rm -f $@.new
 	@cat $@
 
-# Release 4.0's final layout, from its routed layout or its ECO
-FINAL_4_0_FROM ?= eco
+# Release 4.0's routed clock skew ECO, from the routed ECO
+# It aims at 0.15 ns, below the tree's 0.2 ns target, since rerouting the cells that
+# it changes moves arrivals by a few hundredths (R31).
+CLOCK_SKEW_4_0 := CLOCK_SKEW_FROM=eco CLOCK_SKEW_TARGET=0.15
+
+$(FLOW_4_0_DIR)/clock_skew.stamp: $(FLOW_4_0_DIR)/eco.odb $(FLOW_4_0_INPUTS) FORCE
+	$(call stamp,$(FLOW_SCRIPTS)/clock_skew.tcl $(FLOW_SHARED) $(ROUTE_SHARED) $(FLOW_4_0_DIR)/eco.odb $(FUNC_90_SDC) $(SDC_HELPER) $(TECH_FILES) $(FLOW_4_0_INPUTS),margin=$(call margin,detailed_route,$(MARGINS_4_0)) $(CLOCK_SKEW_4_0) $(FLOW_4_0_SETTINGS) $(LAYOUT_VERSION))
+
+$(FLOW_4_0_DIR)/clock_skew.odb: $(FLOW_4_0_DIR)/clock_skew.stamp
+	$(call run_layout,clock_skew,detailed_route,$(FLOW_SCRIPTS)/clock_skew.tcl,$(FLOW_4_0_DIR),$(NETLIST_4_0),$(FUNC_90_SDC),$(MARGINS_4_0),$(CLOCK_SKEW_4_0) $(FLOW_4_0_SETTINGS))
+	python3 scripts/check_sram_clock_order.py $(FLOW_4_0_DIR)/reports/clock_skew_sram_clock.rpt
+	test -s $@
+
+# Release 4.0's final layout, from its routed layout, its ECO or its clock skew ECO
+FINAL_4_0_FROM ?= clock_skew
 FINAL_4_0_FILES := $(addprefix $(FLOW_4_0_DIR)/,final.odb final.gds cringle_sm_final.v \
   final_slow.spef final_typical.spef final_fast.spef reports/final.png)
 
@@ -470,11 +483,12 @@ $(FLOW_4_0_DIR)/final.def: $(FLOW_4_0_DIR)/final.stamp
 	for file in $(FINAL_4_0_FILES); do test -s $$file || { echo "final: $$file is missing"; exit 1; }; done
 	test -s $@
 
-.PHONY: place-4.0 global-route-4.0 route-4.0 eco-4.0 final-4.0 ci-flow-4.0 ci-floorplan-4.0
+.PHONY: place-4.0 global-route-4.0 route-4.0 eco-4.0 clock-skew-4.0 final-4.0 ci-flow-4.0 ci-floorplan-4.0
 place-4.0: $(FLOW_4_0_DIR)/detail_place.odb
 global-route-4.0: $(FLOW_4_0_DIR)/global_route_overflow.txt
 route-4.0: $(FLOW_4_0_DIR)/detailed_route.odb
 eco-4.0: $(FLOW_4_0_DIR)/eco.odb
+clock-skew-4.0: $(FLOW_4_0_DIR)/clock_skew.odb
 final-4.0: $(FLOW_4_0_DIR)/final.def
 
 # Release 4.0's placed layout for CI, and its floorplan and scan check with broken copies
