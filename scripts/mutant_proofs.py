@@ -132,8 +132,11 @@ PROOFS = [
         "sby": "backtrace_enable.sby",
         "harness": "backtrace_enable_proof.sv",
         "module": "backtrace",
+        "rtl_dir": RELEASE_2_1_RTL,
         "rtl": ["clock_gate.sv", "match_queue.sv", "backtrace.sv"],
         "handled": [],
+        "band_from": RELEASE_2_1_RTL / "cringle_sm.sv",
+        "built": ["backtrace"],
         "proof": {
             "copies": {"backtrace_mutant.sv": ("backtrace.sv", BACKTRACE_MUTANT)},
             "patches": {},
