@@ -1953,6 +1953,27 @@ extraction of a met3-met4 trunk, ``CLOCK_TRUNK_RC``), and the later stages
 and repairs take the signal fit again. Release 4.0's first layout routed
 with 0.277 ns of skew at ss (R30).
 
+The trunk is every clock net that reaches no register or macro clock pin.
+This includes the nets that feed a clock gate, such as the nets from the tree
+to the SRAM port gates in the north space, which also feed leaf buffers and
+run up to 900 um. The router takes a net that reaches a clock gate's latch as
+a leaf net, so these nets are held to met3 and met4 by name at every routing
+stage. At most 5% of the trunk's routed wire may lie outside met3 and met4,
+for the pins' access; ``make trunk-share`` measures it on the release layout
+with ``scripts/clock_trunk_layers.tcl`` and fails above 5%, as it does on
+release 3.0's layout (43.4%). The trunk table is fitted on release 4.0's own
+layout.
+
+The tree is balanced on estimates that routing does not keep. Routed, the
+trunk nets extract at 0.61 to 1.30 times their estimate, low on the long runs
+through the gaps between the stacks and high in the gated branches of the
+dense south band, and the leaf nets at 1.45 times theirs. A routed clock skew
+ECO (``flow/clock_skew.tcl``, after the ECO stage) therefore resizes the clock
+buffers at the roots of branches that are early or late as a whole, on the
+extracted wires, and puts a 0.2 ns delay cell before a leaf that is still
+early by more than that. It aims at 0.15 ns and leaves each delayed register
+0.03 ns under the latest arrival, and it repairs hold to 0.08 ns (R31).
+
 History
 -------
 

@@ -291,15 +291,18 @@ dict for {buffer leaf} $leaves {
 }
 puts "$stage: $changed leaf buffers of core_clk changed, $cell_count delay cells in all"
 
-# Repair setup and hold as the ECO does, then the slew that a hold buffer on a
-# long net leaves (a single-drive hold buffer gave 0.74 ns over 300 um, R31),
-# and hold again
+# Repair setup and hold, then the slew that a hold buffer on a long net leaves
+# (a single-drive hold buffer gave 0.74 ns over 300 um, R31), and hold again
+# The hold margin is above the ECO's 0.05 ns: with it, sign-off read the worst
+# hold path of this stage's layout 0.026 ns below the flow's own figure, and
+# 0.009 ns below layout B's, so the stage gave up hold for skew (R31).
+set hold_margin 0.08
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 
 # Legalize with the cells that were not changed held where they stand
 set locked {}
