@@ -925,7 +925,8 @@ ifeq ($(RELEASE),3.0)
 OWN_CHECKS += start-check-2.1 spare-coverage-3.0 compare-views gate-probe
 endif
 ifeq ($(RELEASE),4.0)
-OWN_CHECKS += start-check-2.1 start-check-3.0 spare-coverage-4.0 rtl-equivalence gate-probe-4.0 compare-views
+OWN_CHECKS += start-check-2.1 start-check-3.0 spare-coverage-4.0 rtl-equivalence gate-probe-4.0 compare-views \
+  gate-activity-4.0 stall-depth
 RELEASE_SRAM_MODELS := $(SRAM_1K_MODEL)
 x-check-final: $(SRC_4_0)/copied
 endif
@@ -1125,6 +1126,18 @@ gate-probe-4.0: $(SRC_4_0)/copied
 	  --sram-wrapper rtl/sram_256x32.sv --sram-module sram_256x32 \
 	  --sram-model tests/bench_128/sram_model/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	  --bench tests/bench_128/cringle_sm_128_bench_pkg.sv tests/bench_128/cringle_sm_128_tb.sv
+
+# Release 4.0's clock gates against their enables, with a checker bound to the gate cell,
+# which the sign-off bench may not hold, and a copy with the array gate held open
+.PHONY: gate-activity-4.0
+gate-activity-4.0: $(SRC_4_0)/copied
+	python3 scripts/gate_activity.py --self-test --simulate '$(SIMULATE_TEMPLATE)' --out $(BUILD)/gate_activity_4_0
+
+# Stalled-sink depth at 256 points on release 2.1's RTL and at 128 on release 4.0's, and
+# a copy of release 2.1's with a deeper match queue, which must fail
+.PHONY: stall-depth
+stall-depth: $(SRC_2_1)/copied $(SRC_4_0)/copied
+	python3 scripts/stall_depth.py --self-test --simulate '$(SIMULATE_TEMPLATE)' --out $(BUILD)/stall_depth
 
 # Release 3.0 checks: release 2.1's layout, its frozen start, rebuilt to its digests,
 # and the spares' reach on release 3.0's layout

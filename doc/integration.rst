@@ -574,12 +574,11 @@ row within the cap. The row interval of 156 cycles and the latency of
 325 cycles (1.73 and 3.61 us at 90 MHz, R30 bench) hold for rows within the
 cap.
 
-.. note::
-
-   Placeholder, not yet measured. The stalled-sink depth, the number of
-   matches that the block holds while ``m_match_tready`` is low before its
-   stream ports stop taking beats, will be stated here. Until then, do not
-   rely on the block holding a whole row's 128 matches.
+While you hold ``m_match_tready`` low, the block keeps at most nine match
+beats, far from a whole row's 128. With fully matched rows, each stream takes
+two whole rows and 26 beats of the third, and TREADY then stays low until you
+take a match beat (Cringle-SM interface, Stream transfers; ``make
+stall-depth`` and the testbench's ``backpressure`` run).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

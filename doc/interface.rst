@@ -102,6 +102,18 @@ interval bounds are those of the specification. A bucketer holds TREADY low:
 - during a core reset and until the fourth rising edge of ``core_clk`` after
   its release.
 
+While ``m_match_tready`` is low, the block holds at most nine match beats, one
+offered on the port and eight in its match queue. The backtrace of a row stops
+when they are full, and pacing then holds back the row two behind it. With
+fully matched rows of ten points or more, each stream takes two whole rows and
+26 beats of the third (beats 0 to 25, since beat ``x`` waits for ``x-16``
+walked points), and both TREADY then stay low until you take a match beat.
+Each beat that you take lets one more beat in on each stream. Unmatched points
+let a few more beats in, because the backtrace walks past them without a beat.
+The figures are the same for rows of 128 and 256 points (``make stall-depth``
+on releases 4.0 and 2.1, and the ``backpressure`` run of release 4.0's
+testbench).
+
 Register ring
 -------------
 

@@ -487,18 +487,72 @@ run or check                    what it drives and checks
                                 beat 512), and the two odd-cell cross cases; the folder must
                                 say 128 points
 ``backpressure``                a 300-beat row behind an incomplete pair takes exactly 17
-                                beats on each stream, and with ``m_match_tready`` low a
-                                300-beat row two rows behind a full row takes at most 143
+                                beats on each stream, and once the pair is complete its beats
+                                17 to 56 go in one a cycle from the exact cycle that the
+                                sweep's lead of 16 allows; with ``m_match_tready`` low a
+                                300-beat row two rows behind two full rows takes exactly 26
+                                beats on each stream, one match beat is offered, and each
+                                beat that the sink takes lets one more in
 pacing monitor, every run       beat ``x >= 17`` of row ``q`` is never taken before pair
-                                ``q-1`` is complete, nor earlier than the sweep of ``q-1``
-                                and the walk of ``q-2`` allow
+                                ``q-1`` is complete, nor before the sweep of ``q-1`` could
+                                have injected ``x-16`` points from its earliest first left
+                                step, nor before the walk of ``q-2`` could have walked them
 ``random``, three seeds         also rows of 300 to 330 points, 2% of the time
 ==============================  ==============================================================
+
+The ports show the lead only against the sweep's first left step, which the
+bench places at the earliest 8 cycles after the pair's later TLAST, or
+``min(M, B) + 13`` cycles after its right TLAST where that is later. For a
+full shadow window that is 40 cycles, as the budget gives. The 8 cycles are
+the RTL's, one under the budget's 1 + 8, because the budget gives no take for
+a pair that its left TLAST completes. In ``backpressure`` the pair ahead is
+completed in each order with nothing else in the way, so both steps are
+exact there, and a lead of 17 or 15 moves the paced beats.
+
+The stalled-sink depth is stated in the Cringle-SM interface (Stream
+transfers): nine match beats, so 26 beats of the third row. ``make
+stall-depth`` runs its own testbench (``tests/stall_depth``) on release 2.1's
+RTL at 256 points and on release 4.0's at 128, and both stop with two rows
+and 26 beats taken on each stream. A copy of release 2.1's RTL with a match
+queue of 16 entries takes 34 and fails.
 
 The bench was seen to fail on release 2.1's RTL, which keeps 256 points
 (``lengths`` and ``backpressure``), on a case folder without its point count
 or with 256, and on copies with pacing off (the monitor fails in five runs)
 or with the walk's pacing ignored.
+
+The checks of the lead and the stalled sink fail on these copies of release
+4.0's RTL, each changed in one line and run as the sign-off command runs the
+bench. Before them, the four copies with a running lead of 17 or 15 passed
+every run, and the two with ``PACE_LEAD`` changed (``row_sequencer.sv``)
+failed in ``backpressure`` alone, and in ``lengths`` at 17.
+
+=========================================  ================  ===============================================
+copy of the RTL                            runs that fail    first message
+=========================================  ================  ===============================================
+sweep's running lead 17                    all 12            beat 17 of row 1 taken 35 cycles after row pair
+(``injected + 17``)                                          0 was complete, before its sweep could inject 1
+sweep's running lead 15                    ``backpressure``  beat 17 of a row taken 43 cycles after the later
+                                                             TLAST of the pair ahead, expected 42
+walk's running lead 17                     ``backpressure``  27 and 27 beats of a 300-beat row taken behind
+(``walked + 17``)                                            two full rows and a stalled sink, expected 26
+walk's running lead 15                     ``backpressure``  25 and 25 beats (as above), expected 26
+``PACE_LEAD`` of 17                        all 12            beat 17 of row 1 taken 2 cycles after row pair
+                                                             0 was complete, before its sweep could inject 1
+``PACE_LEAD`` of 15                        ``backpressure``  16 beats of a 300-beat row taken behind a row
+                                                             pair that the other stream holds back
+match queue of 16 entries                  ``backpressure``  34 and 34 beats (as above), expected 26
+=========================================  ================  ===============================================
+
+``make gate-activity-4.0`` runs the bench's 12 runs in the simulator on
+release 4.0's RTL with ``tests/bench_128/clock_gate_activity.sv``, a checker
+bound to the clock gate cell (``sky130_fd_sc_hd__sdlclkp_4``). A gated clock
+edge after the cell latched its enable low, with ``scan_en`` low, fails the
+run. Every run passes on the RTL and fails on a copy whose array gate has its
+test enable tied high, as mutant 13 has it. With the checker in the bench,
+the sign-off command's mutants run on its flat netlist caught mutant 13 (28
+of 30), but its design check then failed the bench (``bench/inside``), so the
+checker stays out of the sign-off bench.
 
 In the sign-off run on layout B (R30) all 12 runs passed in 6.8 s, with rows
 every 156 cycles and 325 cycles of latency, the budget at 128 points.
@@ -509,6 +563,13 @@ mutants and 16 of 20 in control logic, against bars of 26 and 14. Release
 2.1's survivor 99 (pair 11's ``upper_occlusion_wins``) is caught by the
 cross cases in ``cases``.
 
+With the exact checks of the lead and the stalled sink, ``signoff run
+signoff/cringle_sm_128.toml --only design,bench,coverage,mutants -j 4`` on
+the frozen RTL passed the design check and all 12 runs (6.6 s of simulation),
+with the same interval, latency and coverage, and caught 27 of 30 mutants and
+16 of 20 in control logic. Mutant 13 survives that bench. ``--only gatesim``
+then passed every run on the synthesized and the final netlist (24 of 24).
+
 With ``ROW_POINTS = 256`` the derivative's RTL is release 2.1's:
 ``make rtl-equivalence RELEASE=4.0`` pairs 7,365 registers against both RTLs
 (36 s of proof). It never elaborates what exists only at 128, the 1 kbyte
@@ -517,16 +578,14 @@ assertions and ``make gate-probe-4.0`` cover.
 
 These are not checked, or only in part:
 
-- The sweep's pacing lead of 16 is not tested exactly: a copy with a lead
-  of 17 passes every run, because the running lead cannot be seen at the
-  ports, and the pacing monitor's bound is loose.
+- The sign-off bench cannot see a clock gate that runs without its enable,
+  such as mutant 13's array gate held open. That fault changes no port, and
+  the sign-off command's design check refuses a checker bound to the gate
+  cell as reaching inside the design. ``make gate-activity-4.0`` binds one
+  outside the sign-off, on the RTL alone and not on a netlist.
 - A beat counter that wraps at 256 cannot let a beat skip pacing at the
   ports, since beats arrive in order; the long rows catch a hang or a
   corrupted point store, not the wrap itself.
-- The stalled-sink check assumes that the block cannot hold a whole row's
-  128 matches, a depth that the specification does not state.
-- Mutant 13 (the array's clock gate held open) has no proof: its proof
-  below times out.
 
 The sign-off command proved mutants 4 and 22 (and 95 and 109 in control
 logic) equivalent and set 104 aside by its own rule. The survivors are those

@@ -380,6 +380,7 @@ package cringle_sm_128_bench_pkg;
     bit overflow;
     int beats;
     longint last_cycle;
+    longint beat_cycles[$];
   endclass
 
   // Cut an accepted stream into rows
@@ -401,6 +402,7 @@ package cringle_sm_128_bench_pkg;
         current.frame_start = user;
       end
       current.beats++;
+      current.beat_cycles.push_back(cycle);
       if (data[31:21] != 0) begin
         if (current.points.size() < ROW_POINTS)
           current.points.push_back(data);

@@ -29,6 +29,11 @@ module cringle_sm_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
+  localparam int READY_COUNTED = 3;
+
+  // Match beats that the block holds with the sink stalled: the output register and the
+  // eight entries of the match queue
+  localparam int STALL_BEATS = 9;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -132,6 +137,8 @@ module cringle_sm_tb;
   // Completion cycle and left points of each pair since the core reset
   longint pair_complete_cycles[$];
   int pair_left_points[$];
+  longint pair_right_cycles[$];
+  int pair_right_points[$];
 
   // Cycles with a beat offered and not taken, and beats taken
   longint left_held = 0;
@@ -171,6 +178,8 @@ module cringle_sm_tb;
   int ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   int stall_count = 0;
+  int sink_credit = 0;
+  longint matches_taken = 0;
 
   // Protocol checks
   bit left_waiting = 0;
@@ -391,6 +400,9 @@ module cringle_sm_tb;
       form_pair();
 
     // match beats
+    matches_taken += match_fire;
+    if (match_fire && sink_credit > 0)
+      sink_credit--;
     if (match_fire)
       receive_beat({m_match_tuser, m_match_tlast, m_match_tdata});
 
@@ -410,9 +422,10 @@ module cringle_sm_tb;
   endtask
 
   // Beat x of row q needs x-16 left points injected by the sweep of row q-1 and walked
-  // by the backtrace of row q-2, or those ended. Neither starts before its pair is
-  // complete, the backtrace not before its sweep has ended, and each takes at most one
-  // left point a cycle, which bounds the earliest edge at which the beat can be taken.
+  // by the backtrace of row q-2, or those ended. Each injects or walks at most one left
+  // point a cycle, from the earliest first step that first_step gives, and the backtrace
+  // starts only after its sweep has ended. TREADY is registered, so the beat comes at least
+  // one cycle after the step that allows it.
   function automatic void check_pacing(string port, row_assembler rows);
     int row = rows.rows_done;
     int beat = (rows.current == null) ? 0 : rows.current.beats;
@@ -427,17 +440,34 @@ module cringle_sm_tb;
       return;
     end
     points = pair_left_points[row - 1];
-    earliest = pair_complete_cycles[row - 1] + ((needed < points) ? needed : points);
+    earliest = first_step(row - 1) + ((needed < points) ? needed : points);
     if (cycle <= earliest)
-      fail($sformatf("%s: beat %0d of row %0d since reset taken %0d cycles after row pair %0d of %0d left points was complete",
-                     port, beat, row, cycle - pair_complete_cycles[row - 1], row - 1, points));
+      fail($sformatf("%s: beat %0d of row %0d since reset taken %0d cycles after row pair %0d of %0d left points was complete, before its sweep could inject %0d",
+                     port, beat, row, cycle - pair_complete_cycles[row - 1], row - 1, points, needed));
     if (row == 1)
       return;
     points = pair_left_points[row - 2];
-    earliest = pair_complete_cycles[row - 2] + points + ((needed < points) ? needed : points);
+    earliest = first_step(row - 2) + points + ((needed < points) ? needed : points);
     if (cycle <= earliest)
       fail($sformatf("%s: beat %0d of row %0d since reset taken %0d cycles after row pair %0d of %0d left points was complete, before its backtrace could walk %0d",
                      port, beat, row, cycle - pair_complete_cycles[row - 2], row - 2, points, needed));
+  endfunction
+
+  // Earliest cycle of the first left step of a pair's sweep. The row is taken at the earliest
+  // in the cycle after the later TLAST, and its first left point is read and stepped 7 cycles
+  // later. The shadow window must be loaded first: its min(M, B) reads start 2 cycles after
+  // the right TLAST and the last one returns 4 cycles after it is issued, so a full window
+  // puts the first step 40 cycles after the right TLAST, as the budget gives. A pair without
+  // left points is taken and ended at once.
+  function automatic longint first_step(int index);
+    longint complete = pair_complete_cycles[index];
+    longint right = pair_right_cycles[index];
+    int reads = (pair_right_points[index] < BAND) ? pair_right_points[index] : BAND;
+    if (pair_left_points[index] == 0)
+      return complete;
+    if (reads > 0 && right + reads + 13 > complete + 8)
+      return right + reads + 13;
+    return complete + 8;
   endfunction
 
   function automatic bit work_pending();
@@ -479,6 +509,8 @@ module cringle_sm_tb;
     pair.complete_cycle = cycle;
     pair_complete_cycles.push_back(cycle);
     pair_left_points.push_back(left.points.size());
+    pair_right_cycles.push_back(right.last_cycle);
+    pair_right_points.push_back(right.points.size());
     pair.reference_cycle = (recent_complete.size() == 2) ? recent_complete[0] : reset_release_cycle;
     recent_complete.push_back(cycle);
     if (recent_complete.size() > 2)
@@ -696,6 +728,7 @@ module cringle_sm_tb;
           m_match_tready = 1'b1;
         end
       end
+      READY_COUNTED: m_match_tready = sink_credit > 0;
       default: m_match_tready = 1'b1;
     endcase
   endtask
@@ -796,6 +829,8 @@ module cringle_sm_tb;
     recent_complete = {};
     pair_complete_cycles = {};
     pair_left_points = {};
+    pair_right_cycles = {};
+    pair_right_points = {};
     row_counter = 2047;
     pinned.delete();
 
@@ -1547,7 +1582,8 @@ module cringle_sm_tb;
 
   // A row of 300 beats follows a row whose pair the other stream holds back. Pacing takes
   // beats 0 to 16 of the long row and holds beat 17 until the sweep of the row ahead has
-  // begun, which waits for the other stream. The long row then goes in whole.
+  // begun, which waits for the other stream. Beats 17 on then go in one a cycle, each in the
+  // first cycle that the sweep's lead of 16 allows, and the long row goes in whole.
   task automatic check_paced_beats(bit left_ahead);
     logic [31:0] ahead_left[$];
     logic [31:0] ahead_right[$];
@@ -1556,6 +1592,12 @@ module cringle_sm_tb;
     string port = left_ahead ? "s_left" : "s_right";
     longint earlier = left_ahead ? left_beats_taken : right_beats_taken;
     longint taken;
+    stream_row ahead_row;
+    stream_row long_row;
+    int ahead_index;
+    int holds;
+    int lead_errors = 0;
+    longint start;
     make_matched_row(40, ahead_left, ahead_right);
     make_long_row(long_left, long_right);
     push_row(left_ahead, left_ahead ? ahead_left : ahead_right, 0);
@@ -1570,9 +1612,42 @@ module cringle_sm_tb;
     else
       note($sformatf("%s: 17 beats of a 300-beat row taken behind a row pair not yet complete", port));
 
+    // beats 0 to 16 follow the row ahead at once, on the right between the B shadow reads
+    ahead_index = (left_ahead ? left_rows.rows_done : right_rows.rows_done) - 1;
+    ahead_row = left_ahead ? left_rows.done[left_rows.done.size() - 1] : right_rows.done[right_rows.done.size() - 1];
+    long_row = left_ahead ? left_rows.current : right_rows.current;
+    if (taken == 17) begin
+      holds = int'(long_row.beat_cycles[16] - ahead_row.last_cycle) - 17;
+      if (holds != (left_ahead ? 0 : BAND))
+        fail($sformatf("%s: beats 0 to 16 of a row taken with %0d cycles of hold after the row ahead, expected %0d",
+                       port, holds, left_ahead ? 0 : BAND));
+    end
+
     // the other stream completes both pairs
     push_row(!left_ahead, left_ahead ? ahead_right : ahead_left, 0);
     push_row(!left_ahead, left_ahead ? long_right : long_left, 0);
+    if (taken != 17)
+      return;
+    for (int n = 0; n < 600 && long_row.beats < 17 + 40; n++)
+      @(posedge core_clk);
+    if (long_row.beats < 17 + 40) begin
+      fail($sformatf("%s: %0d beats of a 300-beat row taken 600 cycles after the other stream resumed",
+                     port, long_row.beats));
+      return;
+    end
+
+    // one beat a cycle from the sweep's first step, while it injects the 40 left points
+    start = first_step(ahead_index) + 2;
+    for (int k = 0; k < 40 && lead_errors < 3; k++)
+      if (long_row.beat_cycles[17 + k] != start + k) begin
+        lead_errors++;
+        fail($sformatf("%s: beat %0d of a row taken %0d cycles after the later TLAST of the pair ahead, expected %0d",
+                       port, 17 + k, long_row.beat_cycles[17 + k] - pair_complete_cycles[ahead_index],
+                       start + k - pair_complete_cycles[ahead_index]));
+      end
+    if (lead_errors == 0)
+      note($sformatf("%s: beats 17 to 56 of a row taken %0d to %0d cycles after the later TLAST of the pair ahead",
+                     port, start - pair_complete_cycles[ahead_index], start + 39 - pair_complete_cycles[ahead_index]));
   endtask
 
   // A matched row of ROW_POINTS points, padded to 300 beats with points that the block drops
@@ -1585,32 +1660,59 @@ module cringle_sm_tb;
     end
   endtask
 
-  // With the match sink stalled, the backtrace of a fully matched row stops once its
-  // matches fill the block, so a long row two rows later stops 16 beats past the walk.
-  // The check assumes that the block cannot hold all ROW_POINTS matches of a row, which
-  // would let the walk end; the output step of the budget leaves no room for that.
-  task automatic check_walk_pacing();
+  // With the match sink stalled, the backtrace of a fully matched row stops once the block
+  // holds STALL_BEATS of its match beats, one offered at the port and the rest queued. The
+  // long row two rows later then takes 16 + STALL_BEATS + 1 beats on each stream and both
+  // TREADY stay low, until each beat that the sink takes lets one more beat in.
+  task automatic check_stalled_sink(match_config_t configuration);
     logic [31:0] left[$];
     logic [31:0] right[$];
+    match_beat_t predicted[$];
     longint earlier[2];
     longint taken[2];
-    ready_mode = READY_RANDOM;
-    ready_percent = 0;
+    longint stopped[2];
+    longint matches_before = matches_taken;
+    int wanted = 16 + STALL_BEATS + 1;
+    ready_mode = READY_COUNTED;
+    sink_credit = 0;
     for (int row = 0; row < 2; row++) begin
       make_matched_row(ROW_POINTS, left, right);
+      match_model::predict_row(left, right, configuration, 0, 0, predicted);
+      if (predicted.size() != ROW_POINTS)
+        fail($sformatf("bench: row of %0d points predicts %0d matches", ROW_POINTS, predicted.size()));
       push_pair(left, right, 0, 0);
     end
     earlier = '{left_beats_taken + left_queue.size(), right_beats_taken + right_queue.size()};
     make_long_row(left, right);
     push_pair(left, right, 0, 0);
-    wait_cycles(1500);
+
+    // both streams stop for good, with one match beat offered and none taken
+    wait_cycles(1000);
+    stopped = '{left_beats_taken, right_beats_taken};
+    wait_cycles(500);
     taken = '{left_beats_taken - earlier[0], right_beats_taken - earlier[1]};
-    if (taken[0] > 16 + ROW_POINTS - 1 || taken[1] > 16 + ROW_POINTS - 1)
-      fail($sformatf("%0d and %0d beats of a 300-beat row taken while the match sink stalls the backtrace of the row two ahead",
-                     taken[0], taken[1]));
+    if (left_beats_taken != stopped[0] || right_beats_taken != stopped[1])
+      fail($sformatf("%0d and %0d beats taken in 500 cycles after the streams should have stopped behind a stalled sink",
+                     left_beats_taken - stopped[0], right_beats_taken - stopped[1]));
+    if (taken[0] != wanted || taken[1] != wanted)
+      fail($sformatf("%0d and %0d beats of a 300-beat row taken behind two full rows and a stalled sink, expected %0d",
+                     taken[0], taken[1], wanted));
     else
-      note($sformatf("%0d and %0d beats of a 300-beat row taken while the match sink stalls the backtrace of the row two ahead",
-                     taken[0], taken[1]));
+      note($sformatf("two full rows and %0d beats of a 300-beat row taken on each stream behind a stalled sink",
+                     wanted));
+    if (m_match_tvalid !== 1'b1 || matches_taken != matches_before)
+      fail($sformatf("stalled sink: m_match_tvalid %b and %0d beats taken, expected one beat offered",
+                     m_match_tvalid, matches_taken - matches_before));
+
+    // each match beat that the sink takes lets one more beat in
+    for (int step = 1; step <= 4; step++) begin
+      sink_credit = 1;
+      wait_cycles(200);
+      taken = '{left_beats_taken - earlier[0], right_beats_taken - earlier[1]};
+      if (taken[0] != wanted + step || taken[1] != wanted + step)
+        fail($sformatf("%0d and %0d beats of the long row taken after the sink took %0d match beat(s), expected %0d",
+                       taken[0], taken[1], step, wanted + step));
+    end
     ready_mode = READY_ALWAYS;
   endtask
 
@@ -1634,7 +1736,7 @@ module cringle_sm_tb;
     wait_quiet();
     check_paced_beats(0);
     wait_quiet();
-    check_walk_pacing();
+    check_stalled_sink(configuration);
     wait_quiet();
     for (int row = 0; row < 12; row++) begin
       int count = (row % 4 == 3) ? random.range(1, ROW_POINTS - 1) : ROW_POINTS;
