@@ -456,6 +456,9 @@ $(FLOW_4_0_DIR)/global_route_overflow.txt: $(FLOW_4_0_DIR)/global_route.odb scri
 	grep -v "self-test PASS" $@.new > $@ && rm -f $@.new
 	@cat $@
 
+# A final layout's slew, load and fanout report must hold no violation
+DRV_CHECK = test -f $(1) && { ! grep -q VIOLATED $(1) || { cat $(1); echo "final: slew, load or fanout violated, see $(1)"; exit 1; }; }
+
 # Release 4.0's routed clock skew ECO, from the routed ECO
 # It aims at 0.15 ns, below the tree's 0.2 ns target, since rerouting the cells that
 # it changes moves arrivals by a few hundredths (R31).
@@ -481,6 +484,7 @@ $(FLOW_4_0_DIR)/final.def: $(FLOW_4_0_DIR)/final.stamp
 	$(call run_layout,final,signoff,$(FLOW_SCRIPTS)/final.tcl,$(FLOW_4_0_DIR),$(NETLIST_4_0),$(FUNC_90_SDC),$(MARGINS_4_0),FINAL_STAGE=$(FINAL_4_0_FROM) $(FLOW_4_0_SETTINGS))
 	python3 scripts/check_sram_clock_order.py $(FLOW_4_0_DIR)/reports/final_sram_clock.rpt
 	for file in $(FINAL_4_0_FILES); do test -s $$file || { echo "final: $$file is missing"; exit 1; }; done
+	$(call DRV_CHECK,$(FLOW_4_0_DIR)/reports/final_drv.rpt)
 	test -s $@
 
 .PHONY: place-4.0 global-route-4.0 route-4.0 eco-4.0 clock-skew-4.0 final-4.0 ci-flow-4.0 ci-floorplan-4.0
