@@ -330,8 +330,7 @@ coverage was 99.7% of lines and 99.0% of branches, and the locked bench alone
 caught 27 of 30 and 15 of 20 mutants, against bars of 26 and 14, with the same
 survivors as release 2.1's (0, 1, 92, 96, 97 and 103). Each now has a proof
 under ``make mutant-proofs``, which passed 14 of 14 runs (seven proofs, each
-with its broken copy) in 5 min 57 s, every one at the release's band but
-``backtrace_enable`` (see Release 4.0).
+with its broken copy), every one at the release's band of 27 slots.
 
 The release is built at ``B = 27``, the default of the top's ``BAND``, which
 synthesis leaves as it is. Release 2.1's netlist holds 27 pair scorers and
@@ -378,7 +377,9 @@ proof                      proof                                     broken copy
 =========================  ========================================  ==================================================
 
 The whole suite at the release's band (the script without ``--only``, as
-``make mutant-proofs`` runs it) passed 14 of 14 runs in 5 min 57 s.
+``make mutant-proofs`` runs it) passed 14 of 14 runs in release 4.0's
+sign-off (R32), ``backtrace_enable`` included at 27 slots (23 s, its broken
+copy refuted at step 13 in 11 s).
 
 Slot -1 source after an advance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -623,21 +624,27 @@ again gives the point queues five entries, and that of
 ==========================  ========================================  ==================================================
 proof                       proof                                     broken copy
 ==========================  ========================================  ==================================================
-``backtrace_enable``        basecase and induction hold (21 s)        refuted: ``m_match_tvalid`` differs in cycle 13
-                                                                      (12 s)
-``edge_advance_source``     basecase and induction hold (3 s)         refuted: ``same_value`` fails in cycle 18 (4 s)
-``odd_occlusion_pair_6``    basecase and induction hold (15 s)        refuted: ``same_code`` fails in cycle 8 (11 s)
-``odd_occlusion_pair_8``    basecase and induction hold (9 s)         refuted: ``same_code`` fails in cycle 10 (10 s)
-``odd_upper_skip_pair_12``  basecase and induction hold (16 s)        refuted: ``same_code`` fails in cycle 14 (11 s)
-``right_remaining_reset``   basecase and induction hold (54 s)        refuted: ``same_right_pending`` fails in cycle 8
-                                                                      (26 s)
-``array_gate_open``         undecided: time-out (282 s)               refuted: the edge cell's value differs in
-                                                                      cycle 1 (32 s)
+``backtrace_enable``        basecase and induction hold (20 s)        refuted: ``m_match_tvalid`` differs in cycle 13
+                                                                      (11 s)
+``edge_advance_source``     basecase and induction hold (3 s)         refuted: ``same_value`` fails in cycle 18 (3 s)
+``odd_occlusion_pair_6``    basecase and induction hold (14 s)        refuted: ``same_code`` fails in cycle 8 (12 s)
+``odd_occlusion_pair_8``    basecase and induction hold (10 s)        refuted: ``same_code`` fails in cycle 10 (12 s)
+``odd_upper_skip_pair_12``  basecase and induction hold (15 s)        refuted: ``same_code`` fails in cycle 14 (12 s)
+``right_remaining_reset``   basecase and induction hold (57 s)        refuted: ``same_right_pending`` fails in cycle 8
+                                                                      (30 s)
+``array_gate_open``         basecase and induction hold (27 s)        refuted: the edge cell's value differs in
+                                                                      cycle 1 (29 s)
 ==========================  ========================================  ==================================================
 
-Release 2.1's ``backtrace_enable`` leaves the backtrace at its own default
-band of 31, because its harness passed no band, so that proof is not made at
-the built band of 27. Release 4.0's is made at 27 slots and 128 points.
+Release 2.1's ``backtrace_enable`` is made on release 2.1's sources at the
+band of release 2.1's top, 27 slots, as the other proofs are. The script
+stops when that top's backtrace sets a parameter other than ``BAND``, and
+the proof stops unless ``walk_slots`` is 27 bits wide in both copies, so a
+harness elaborated at the module's default of 31 fails before the solver
+starts; a copy of the script that passes no band was seen to stop there with
+``DONE (ERROR, rc=16)``. Release 2.1's backtrace has no row length parameter,
+and the harness keeps its ports at 256 points. Release 4.0's proof is made at
+27 slots and 128 points.
 
 Band array clock gate held open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,19 +670,33 @@ on every edge equal while its step is at the slot pair that reads it. The
 pair scores are freed in both copies and tied together. The proof is made at
 27 slots and 128 points.
 
-The basecase holds, but the solver does not decide the induction within the
-proof's limit of 280 s, and SymbiYosys ends with ``DONE (TIMEOUT, rc=8)``,
-so the run fails and mutant 13 stays a survivor without a proof. The
-induction is expected to close at depth 1, because every register that is
-compared only where it is read was loaded on the edge before from registers
-that were compared. Four set-ups of the induction timed out: the solver on
-the whole model at depth 2, with the pair scores freed at depth 2, the PDR
-engine with them freed, and the synthesized model at depth 1, which the
-script runs. The broken copy drops the edge cell's own load enable, which
-only the closed gate made safe, and is refuted at once.
+With both copies whole, the solver did not decide the induction within the
+proof's limit of 280 s (``DONE (TIMEOUT, rc=8)``), at depth 1 or 2, with the
+pair scores freed, with the PDR engine, or on the synthesized model. Almost
+all of that time goes into showing that two copies of a band cell's adders
+and compares give the same result from the same inputs.
 
-``make mutant-proofs-4.0`` passed 13 of 14 runs in 8 min 35 s. The one
-failure is the time-out of ``array_gate_open``.
+The proof therefore cuts the band cells' outputs in both copies (the new
+value and the code, and an even cell's four penalties and two winner flags)
+and ties them instead. A cell's outputs are a function of its inputs and its
+own value, so where both copies' cells read the same inputs and hold the same
+value the harness assumes equal outputs. An odd cell reads the six signals
+from the pair above only with ``upper_new``, so its tie leaves them out when
+``upper_new`` is low, and the same run proves that rule on two further odd
+cells (``upper_read_with_upper_new``). The cut is sound because every pair of
+real cells meets its tie. The harness lists the band cell's ports by hand, and
+nothing checks that list against the module, so a new input of ``band_cell``
+would need the tie extended. The broken copy's run keeps the cells whole; it
+drops the edge cell's own load enable, which only the closed gate made safe,
+and is refuted at once. Three copies that must fail were also run in proof
+mode and failed: an edge cell and a band cell that load on every edge of the
+gated clock fail the induction, and the rule check with ``upper_new``
+inverted fails in the basecase. A failed induction of this harness ends in
+``DONE (ERROR, rc=16)`` rather than ``FAIL``, since the solver errors while
+writing the trace of the cut model; the script counts it as a failure.
+
+``make mutant-proofs-4.0`` passed 14 of 14 runs in release 4.0's sign-off
+(R32), so every survivor of release 4.0's draw has a proof.
 
 Coverage and mutants
 --------------------
@@ -783,8 +804,9 @@ proof                  broken copy                                         resul
 Some points remain unproved. The backtrace's schedule rule and the gate's
 third hand-over rule rest on the testbench's assertions. The proofs are made on
 the RTL with a behavioural model of the clock gate cell, and timing analysis
-alone shows that the enable meets the cell's setup time. The array clock
-gate's and the bucketer's mutants have no proof. The slot -1 mutant is
+alone shows that the enable meets the cell's setup time. The bucketer's
+mutant has no proof, and the array clock gate's has one for release 4.0's
+RTL only (Release 4.0). The slot -1 mutant is
 reached by no test of the block; its proof came with release 3.0 (Release
 3.0).
 
