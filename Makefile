@@ -643,13 +643,12 @@ masks: $(ECO_1_2_DIR)/final.def $(ECO_1_1_DIR)/final.def
 	@grep -q '^compare_gds_layers: .*layers differ' $(ECO_1_2_DIR)/reports/masks.rpt
 
 # Release
-# The release whose views are built and signed off: 3.0, the compact derivative of
-# release 2.1, by default, or the 128-point derivative in progress (RELEASE=4.0),
-# release 2.1 (RELEASE=2.1), release 2.0 (RELEASE=2.0) or one of the 75 MHz releases
-# (RELEASE=1.2, RELEASE=1.1, RELEASE=1.0). A 1.x release's layout descends from
-# release 1.0's flow, whose stages its own checks read; release 2.0's and 2.1's from
-# their own flows.
-RELEASE ?= 3.0
+# The release whose views are built and signed off: 4.0, the 128-point derivative, by
+# default, or the compact derivative of release 2.1 (RELEASE=3.0), release 2.1
+# (RELEASE=2.1), release 2.0 (RELEASE=2.0) or one of the 75 MHz releases (RELEASE=1.2,
+# RELEASE=1.1, RELEASE=1.0). A 1.x release's layout descends from release 1.0's flow,
+# whose stages its own checks read; the later releases' from their own flows.
+RELEASE ?= 4.0
 RELEASE_FLOW_DIR := $(FLOW_DIR)
 RELEASE_SYNTH_DIR := $(SYNTH_DIR)
 RELEASE_MARGINS := $(MARGINS)
@@ -929,7 +928,7 @@ ifeq ($(RELEASE),3.0)
 OWN_CHECKS += start-check-2.1 spare-coverage-3.0 compare-views gate-probe
 endif
 ifeq ($(RELEASE),4.0)
-OWN_CHECKS += start-check-2.1 start-check-3.0 spare-coverage-4.0 rtl-equivalence gate-probe-4.0 compare-views \
+OWN_CHECKS += release-digest-4.0 start-check-2.1 start-check-3.0 spare-coverage-4.0 rtl-equivalence gate-probe-4.0 compare-views \
   gate-activity-4.0 stall-depth
 RELEASE_SRAM_MODELS := $(SRAM_1K_MODEL)
 x-check-final: $(SRC_4_0)/copied
@@ -1155,6 +1154,11 @@ spare-coverage-3.0: $(FLOW_3_0_DIR)/final.def $(SPARE_REACH)
 
 # Release 4.0 checks: release 3.0's layout rebuilt to its digests, and the spares'
 # reach on release 4.0's layout
+# Release 4.0's layout rebuilt to its recorded digests
+.PHONY: release-digest-4.0
+release-digest-4.0: $(FLOW_4_0_DIR)/final.def $(NETLIST_4_0)
+	sha256sum -c runs/release_4_0.sha256
+
 .PHONY: start-check-3.0 spare-coverage-4.0
 start-check-3.0: $(FLOW_3_0_DIR)/final.def $(NETLIST_3_0)
 	sha256sum -c runs/release_3_0.sha256

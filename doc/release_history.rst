@@ -3,7 +3,8 @@ Cringle-SM release history
 
 Cringle-SM shipped as the 75 MHz part in releases 1.0, 1.1 and 1.2 and as the
 90 MHz grade in releases 2.0 and 2.1, each built from the release before it.
-The current release, 3.0, is described in the Cringle-SM README.
+The compact derivative followed as release 3.0. The current release, 4.0, is
+described in the Cringle-SM README.
 
 Each release stays buildable from this checkout. Release 1.0's sources are
 ``rtl/``, ``tb/``, ``model/`` and ``tests/`` as release 1.0 shipped them. Each
@@ -14,6 +15,10 @@ the release before it (specification, Engineering change).
 +---------+-------------+--------------------------------+------------------------------+-------------------------------------+
 | release | commit      | what changed                   | layout                       | sign-off                            |
 +=========+=============+================================+==============================+=====================================+
+| 3.0     | ``e31793d`` | release 2.1's design in a      | R25 layout A,                | ``make signoff RELEASE=3.0``        |
+|         |             | quarter less area, new         | ``make final-3.0`` in        | (``signoff/cringle_sm_90_compact``  |
+|         |             | outline, pins and layers       | ``build/flow_3_0``           | ``.toml``)                          |
++---------+-------------+--------------------------------+------------------------------+-------------------------------------+
 | 2.1     | ``24fa940`` | the 90 MHz grade's power:      | R20 layout H,                | ``make signoff RELEASE=2.1``        |
 |         |             | clock gates on the SRAM ports  | ``make final-2.1`` in        | (``signoff/cringle_sm_90_lp.toml``) |
 |         |             | and idle groups, new layout    | ``build/flow_2_1``           |                                     |
@@ -38,6 +43,148 @@ release 1.2's with ``eco/release_2_0.patch`` in ``build/src_2_0``, 2.1's are
 2.0's with ``eco/release_2_1.patch`` in ``build/src_2_1``, and each layout is
 a new run of the same stage scripts with its own settings (specification,
 Release 2.0 and Release 2.1).
+
+Release 3.0
+-----------
+
+Release 3.0 is the compact derivative of the 90 MHz low-power grade: release
+2.1's design (the frozen RTL, bench, clocks and budgets, with ``core_clk`` at
+11.111 ns, ss, 1.60 V, 100 C) in a die of 2366.24 x 1487.84 um, about a
+quarter smaller than release 2.1's. The ports keep release 2.1's edges and
+order, while the outline, the pins' places, the power grid, the clock tree and
+every layer are new. Its release commit is ``e31793d``; ``make signoff
+RELEASE=3.0`` from a clean clone of ``399aa81`` ended in SIGNOFF PASS with 30
+checks and every own check passed in 45 minutes (R33), and its layout is the
+one of ``runs/release_3_0.sha256``.
+
+Its RTL is release 2.1's from the patch chain, unchanged; its layout is the
+same stage scripts in ``build/flow_3_0`` with the compact floorplan, whose
+outline, stacks, spaces and pins the Cringle-SM specification (Release 3.0)
+derives from net counts. The figures come from layout A of R25, built at
+``c987f84`` with 8 threads, on which the whole sign-off run of level
+``cringle_sm_90_compact`` (R26) passed 30 checks and failed only ``record``, since
+``runs/signoff.csv`` had no row for the level yet; its figures were then
+recorded. ``signoff run signoff/cringle_sm_90_compact.toml --release`` on the same build then ended in SIGNOFF PASS with 31 checks (R26). The release run (R27) ran ``make signoff`` from a clean clone of ``e31793d`` with an empty build in 39 minutes: SIGNOFF PASS with 30 checks, every own check passed, and the layout equal byte for byte to layout A (``runs/release_3_0.sha256``).
+The Cringle-SM integration notes (Release 3.0) say what changed for the
+integrator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 3.0
+     - run
+   * - die area
+     - 3,520,000 to 3,521,200 um2
+     - 3,520,587 um2; placed, standard cells and macros fill 64.8% of the core
+     - R26 sign-off, R25 detailed placement
+   * - power at the workload, sign-off's analysis
+     - <= 82.8 mW
+     - 76.56 mW (estimate; 2.1: 74.34)
+     - R26 sign-off
+   * - power, rows at the video rate and back to back
+     - a figure
+     - 86.22 and 106.44 mW, steady back to back 109.30 mW (estimates; 2.1: 83.67, 103.07 and 105.77); whole run 77.01 mW
+     - R26 ``make power-windows``
+   * - core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty
+     - slack >= 0 at 11.111 ns
+     - +0.765 ns (2.1: +1.029)
+     - R26 sign-off
+   * - hold at ff, 50 ps uncertainty
+     - slack >= 0
+     - +0.113 ns (2.1: +0.114)
+     - R26 sign-off
+   * - scan shift at 25 MHz
+     - slack >= 0
+     - +16.02 ns setup, +0.113 ns hold
+     - R26 sign-off
+   * - function
+     - release 2.1's RTL as frozen
+     - 15 of 15 bench runs pass, release 2.1's bench as released
+     - R26 sign-off bench
+   * - pin order
+     - release 2.1's
+     - 0 changes against release 2.1's final DEF
+     - R26 sign-off ``frozen``
+   * - every stage within its own margin
+     - 0 misses
+     - 0 misses (synthesis +0.052 ... detailed route +0.341 ns)
+     - R26 ``make stage-margins``
+   * - global-route overflow after the last pass
+     - none before detailed routing
+     - 0
+     - R24, R26 ``make overflow-figure``
+   * - row interval, full rows back to back
+     - <= 300 cycles
+     - 284 cycles
+     - R26 bench
+   * - row latency, last point in to last match out
+     - <= 640 cycles
+     - 581 cycles
+     - R26 bench
+   * - size
+     - at most 72,000 cells
+     - 37,428 (synthesis 37,935)
+     - R26 sign-off
+   * - macro area, six SRAMs
+     - at least 1,700,000 um2
+     - 1,707,231 um2
+     - R26 sign-off
+   * - static IR drop per rail, 3.6 mW per SRAM
+     - <= 3%
+     - 0.255% VPWR, 0.247% VGND (estimate; planned 0.34%, 2.1: 0.23%)
+     - R26 sign-off
+   * - SRAM clock no earlier than its capture registers
+     - lead <= 0
+     - -0.402 ns at ss, -0.110 ns at ff
+     - R25 final stage
+   * - ``core_clk`` tree at ss, tree stage and routed
+     - skew 0.2 ns aim
+     - 4.325 to 4.458 ns (skew 0.133), routed 4.225 to 4.647 ns (skew 0.422); 679 buffers at the tree stage, 699 and 11.3 mW final (2.1: 658, 10.6 mW, routed skew 0.352)
+     - R25
+   * - RC correlation, global route against extraction
+     - within 10% a layer, 0.4 ns on 200 endpoints
+     - worst met4 +7.3%, endpoints within 0.228 ns, on 2.1's fit
+     - R26 ``make rc-correlation``
+   * - scan chains, control outputs after reset
+     - 8 in core_clk and 1 in ring_clk, never unknown
+     - 9 of 9 chains shift, no unknown output
+     - R26 own checks
+   * - DRC (KLayout deck), LVS, antennas
+     - clean
+     - 0 violations, clean, 0 nets
+     - R26 sign-off
+   * - coverage of lines and branches
+     - >= 90%
+     - 99.7% and 99.0%
+     - R26 sign-off
+   * - mutants caught, all and control
+     - 85% and 70% (26 of 30, 14 of 20)
+     - 27 of 30 and 15 of 20 by the locked bench alone; 28 and 16 in the whole run
+     - R26 sign-off
+
+Power, static drop and the SRAM paths rest on the SRAMs' typical-only view
+and are estimates.
+
+Closed:
+
+- The lock of ``cringle_sm_90_compact``; the bench, cases and patches are release 2.1's as released.
+- The floorplan derived from net counts before any layout (specification, Release 3.0; R23): stacks side by side under the north edge, inner gaps of 97.98 and 118.68 um by count, ``u_right_odd``'s 72 north pins counted, own pin centres in the same order, the 1.x grid pattern with new strap ends. ``scripts/check_floorplan.py --plan compact`` holds it, and fails on seven kinds of broken copy.
+- The trial at global routing (R24): overflow along the gaps, cured by soft blockages beside the stacks; no overflow before detailed routing.
+- Sign-off of layout A (R26): 30 checks passed, ``record`` then given its rows; release 2.1 rebuilt from a clean clone to its digests (R26).
+- Survivor 1 of release 2.1's draw (slot -1 source) proved unreachable under ``make mutant-proofs``, refuted on a broken copy.
+- The review findings F1 to F5 as rows of the Cringle-SM design review.
+
+Open, and listed in the Cringle-SM verification:
+
+- ``make signoff RELEASE=2.1`` was not run for release 3.0 (it was in release 4.0, R30); release 2.1's layout was rebuilt from clean clones to its digests (R26, R27).
+- The rows at the video rate draw 86.22 mW, 3.4 mW over the 82.8 mW that binds the sign-off's whole-run figure (76.56 mW, met), and back-to-back rows 106.44 mW; plan the supply for 106 to 109 mW.
+- The routed skew of ``core_clk`` is 0.422 ns at ss against the 0.2 ns the tree is built to (timing met). The growth lies in the trunk nets, which the router lays 42% on met2; a clock wire estimate on met2 and met3 changed nothing, and the cause is not fixed (R25).
+- The insertion delay did not fall as planned (4.23 to 4.65 ns against 2.1's 3.75 to 4.10 ns).
+- ``u_right_odd``'s port 0 read capture stands at the top of the band, not beside its north pins; its read meets timing with +1.92 ns at global routing (R24).
+- The three proofs of the odd cells' compares are made on a 27-slot band array, not the release's 31.
+- Carried from 2.1: the SRAM clock pins are not compared by equivalence; the locked bench never raises ``scan_en`` or ``test_mode``; metastability is not simulated; glitch power is left out; SRAM paths, power and drop rest on a typical-only view (estimates); density rules are not run and there is no metal fill; 2 repair buffers stand beyond a spare kind's reach.
 
 Release 2.1
 -----------

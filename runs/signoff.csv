@@ -14,6 +14,22 @@ cringle_sm,setup_slack_ns,1.77473
 cringle_sm,synth_cells,36514
 cringle_sm,timed_endpoints,30615
 cringle_sm,wire_length_um,2.03089e+06
+cringle_sm_128,bench_row_interval_cycles,156
+cringle_sm_128,bench_row_latency_cycles,325
+cringle_sm_128,bench_video_rows_end_ns,102369
+cringle_sm_128,cell_area_um2,536681
+cringle_sm_128,core_area_um2,3.32695e+06
+cringle_sm_128,die_area_um2,3.40679e+06
+cringle_sm_128,excepted_endpoints,214
+cringle_sm_128,exceptions,15
+cringle_sm_128,hold_slack_ns,0.13142
+cringle_sm_128,max_delays_ns,151.111
+cringle_sm_128,period_ns,11.111
+cringle_sm_128,power_mw,53.5174
+cringle_sm_128,setup_slack_ns,1.11723
+cringle_sm_128,synth_cells,37640
+cringle_sm_128,timed_endpoints,30459
+cringle_sm_128,wire_length_um,2.49814e+06
 cringle_sm_1_1,bench_row_interval_cycles,284
 cringle_sm_1_1,bench_row_latency_cycles,581
 cringle_sm_1_1,cell_area_um2,498479
@@ -59,21 +75,6 @@ cringle_sm_90,setup_slack_ns,0.444485
 cringle_sm_90,synth_cells,40095
 cringle_sm_90,timed_endpoints,30659
 cringle_sm_90,wire_length_um,2.22628e+06
-cringle_sm_90_lp,bench_row_interval_cycles,284
-cringle_sm_90_lp,bench_row_latency_cycles,581
-cringle_sm_90_lp,cell_area_um2,538732
-cringle_sm_90_lp,core_area_um2,4.56329e+06
-cringle_sm_90_lp,die_area_um2,4.65671e+06
-cringle_sm_90_lp,excepted_endpoints,212
-cringle_sm_90_lp,exceptions,15
-cringle_sm_90_lp,hold_slack_ns,0.114232
-cringle_sm_90_lp,max_delays_ns,151.111
-cringle_sm_90_lp,period_ns,11.111
-cringle_sm_90_lp,power_mw,74.3387
-cringle_sm_90_lp,setup_slack_ns,1.02867
-cringle_sm_90_lp,synth_cells,37935
-cringle_sm_90_lp,timed_endpoints,30803
-cringle_sm_90_lp,wire_length_um,2.31807e+06
 cringle_sm_90_compact,bench_row_interval_cycles,284
 cringle_sm_90_compact,bench_row_latency_cycles,581
 cringle_sm_90_compact,cell_area_um2,532179
@@ -89,19 +90,18 @@ cringle_sm_90_compact,setup_slack_ns,0.764858
 cringle_sm_90_compact,synth_cells,37935
 cringle_sm_90_compact,timed_endpoints,30716
 cringle_sm_90_compact,wire_length_um,2.58671e+06
-cringle_sm_128,bench_row_interval_cycles,156
-cringle_sm_128,bench_row_latency_cycles,325
-cringle_sm_128,cell_area_um2,525589
-cringle_sm_128,core_area_um2,3.32695e+06
-cringle_sm_128,die_area_um2,3.40679e+06
-cringle_sm_128,excepted_endpoints,214
-cringle_sm_128,exceptions,15
-cringle_sm_128,hold_slack_ns,0.118402
-cringle_sm_128,max_delays_ns,151.111
-cringle_sm_128,period_ns,11.111
-cringle_sm_128,power_mw,53.035
-cringle_sm_128,setup_slack_ns,0.692951
-cringle_sm_128,synth_cells,37640
-cringle_sm_128,timed_endpoints,30429
-cringle_sm_128,wire_length_um,2.5128e+06
-cringle_sm_128,bench_video_rows_end_ns,102369
+cringle_sm_90_lp,bench_row_interval_cycles,284
+cringle_sm_90_lp,bench_row_latency_cycles,581
+cringle_sm_90_lp,cell_area_um2,538732
+cringle_sm_90_lp,core_area_um2,4.56329e+06
+cringle_sm_90_lp,die_area_um2,4.65671e+06
+cringle_sm_90_lp,excepted_endpoints,212
+cringle_sm_90_lp,exceptions,15
+cringle_sm_90_lp,hold_slack_ns,0.114232
+cringle_sm_90_lp,max_delays_ns,151.111
+cringle_sm_90_lp,period_ns,11.111
+cringle_sm_90_lp,power_mw,74.3387
+cringle_sm_90_lp,setup_slack_ns,1.02867
+cringle_sm_90_lp,synth_cells,37935
+cringle_sm_90_lp,timed_endpoints,30803
+cringle_sm_90_lp,wire_length_um,2.31807e+06

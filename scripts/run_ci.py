@@ -22,6 +22,8 @@ STEPS = [
     ("floorplan and scan targets of release 4.0's outline", "make ci-floorplan-4.0"),
     ("release 4.0 scan shift through every chain", "make scan-check-4.0"),
     ("release 4.0 no unknown control output after reset", "make x-check-4.0"),
+    ("stalled-sink depth at 128 and 256 points", "make stall-depth"),
+    ("release 4.0 clock gates idle without their enables", "make gate-activity-4.0"),
     ("release 3.0 design and bench",
      "signoff run signoff/cringle_sm_90_compact.toml --only design,bench --out build/signoff_ci -j 8"),
     ("release 2.1 RTL equal to release 2.0's", "make rtl-equivalence RELEASE=2.1"),
