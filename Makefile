@@ -181,7 +181,7 @@ LAYOUT_STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_
 ROUTE_STAGES := clock_tree global_route detailed_route
 ROUTE_SHARED := $(FLOW_SCRIPTS)/route_common.tcl $(FLOW_SCRIPTS)/antenna_check.tcl scripts/check_sram_clock_order.py
 FINAL_SCRIPTS := $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/stream_gds.py
-FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) spares sram_gates export eco clock_skew views views_readback views_compare,$(FLOW_SCRIPTS)/$(stage).tcl) \
+FLOW_SHARED := $(filter-out $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) spares sram_gates export eco views views_readback views_compare,$(FLOW_SCRIPTS)/$(stage).tcl) \
   $(ROUTE_SHARED) $(FINAL_SCRIPTS) $(FLOW_SCRIPTS)/pin_centres_4_0.csv, $(sort $(wildcard $(FLOW_SCRIPTS)/*.tcl $(FLOW_SCRIPTS)/*.py $(FLOW_SCRIPTS)/*.csv))) \
   $(LAYOUT_HOOKS)
 
@@ -432,6 +432,7 @@ FLOW_4_0_SETTINGS := $(FLOW_2_1_SETTINGS) SRAM_SETUP=$(SRAM_1K_SETUP) FLOORPLAN_
   FLOORPLAN_SITES=5017 FLOORPLAN_ROWS=530 FLOORPLAN_WEST_GAP=107.64 FLOORPLAN_EAST_GAP=143.98 \
   FLOORPLAN_STRIPS="40.02 42.78" PIN_CENTRES=flow/pin_centres_4_0.csv \
   CLOCK_TRUNK_LAYERS="met3 met4" CLOCK_TRUNK_RC=tech/rc_clock_trunk.csv
+FLOW_4_0_ECO_SETTINGS := ECO_HOLD_MARGIN=0.08 ECO_SLEW_AFTER_HOLD=1
 FLOW_4_0_INPUTS := $(RC_4_0_TCL) $(SRAM_1K_FILES) $(FLOW_SCRIPTS)/pin_centres_4_0.csv tech/rc_clock_trunk.csv
 
 $(SRAM_1K_FILES) &: tech/make_setup.py $(TECH_DIR)/setup.tcl
@@ -449,7 +450,7 @@ $(eval $(call layout_stage,detail_place,$(FLOW_4_0_DIR)/sram_gates.odb,placement
 $(eval $(call route_stage,clock_tree,detail_place,clock_tree,$(FLOW_4_0_DIR),$(NETLIST_4_0),$(FUNC_90_SDC),$(MARGINS_4_0),$(FLOW_4_0_SETTINGS),$(FLOW_4_0_INPUTS)))
 $(eval $(call route_stage,global_route,clock_tree,global_route,$(FLOW_4_0_DIR),$(NETLIST_4_0),$(FUNC_90_SDC),$(MARGINS_4_0),$(FLOW_4_0_SETTINGS),$(FLOW_4_0_INPUTS)))
 $(eval $(call route_stage,detailed_route,global_route,detailed_route,$(FLOW_4_0_DIR),$(NETLIST_4_0),$(FUNC_90_SDC),$(MARGINS_4_0),$(FLOW_4_0_SETTINGS),$(FLOW_4_0_INPUTS) $(FLOW_4_0_DIR)/global_route_overflow.txt))
-$(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_4_0_DIR),$(NETLIST_4_0),$(FUNC_90_SDC),$(MARGINS_4_0),$(FLOW_4_0_SETTINGS),$(FLOW_4_0_INPUTS)))
+$(eval $(call route_stage,eco,detailed_route,detailed_route,$(FLOW_4_0_DIR),$(NETLIST_4_0),$(FUNC_90_SDC),$(MARGINS_4_0),$(FLOW_4_0_SETTINGS) $(FLOW_4_0_ECO_SETTINGS),$(FLOW_4_0_INPUTS)))
 
 $(FLOW_4_0_DIR)/global_route_overflow.txt: $(FLOW_4_0_DIR)/global_route.odb scripts/check_overflow.py
 	python3 scripts/check_overflow.py --self-test $(FLOW_4_0_DIR)/global_route.log > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
@@ -459,21 +460,8 @@ $(FLOW_4_0_DIR)/global_route_overflow.txt: $(FLOW_4_0_DIR)/global_route.odb scri
 # A final layout's slew, load and fanout report must hold no violation
 DRV_CHECK = test -f $(1) && { ! grep -q VIOLATED $(1) || { cat $(1); echo "final: slew, load or fanout violated, see $(1)"; exit 1; }; }
 
-# Release 4.0's routed clock skew ECO, from the routed ECO
-# It aims at 0.15 ns, below the tree's 0.2 ns target, since rerouting the cells that
-# it changes moves arrivals by a few hundredths (R31).
-CLOCK_SKEW_4_0 := CLOCK_SKEW_FROM=eco CLOCK_SKEW_TARGET=0.15
-
-$(FLOW_4_0_DIR)/clock_skew.stamp: $(FLOW_4_0_DIR)/eco.odb $(FLOW_4_0_INPUTS) FORCE
-	$(call stamp,$(FLOW_SCRIPTS)/clock_skew.tcl $(FLOW_SHARED) $(ROUTE_SHARED) $(FLOW_4_0_DIR)/eco.odb $(FUNC_90_SDC) $(SDC_HELPER) $(TECH_FILES) $(FLOW_4_0_INPUTS),margin=$(call margin,detailed_route,$(MARGINS_4_0)) $(CLOCK_SKEW_4_0) $(FLOW_4_0_SETTINGS) $(LAYOUT_VERSION))
-
-$(FLOW_4_0_DIR)/clock_skew.odb: $(FLOW_4_0_DIR)/clock_skew.stamp
-	$(call run_layout,clock_skew,detailed_route,$(FLOW_SCRIPTS)/clock_skew.tcl,$(FLOW_4_0_DIR),$(NETLIST_4_0),$(FUNC_90_SDC),$(MARGINS_4_0),$(CLOCK_SKEW_4_0) $(FLOW_4_0_SETTINGS))
-	python3 scripts/check_sram_clock_order.py $(FLOW_4_0_DIR)/reports/clock_skew_sram_clock.rpt
-	test -s $@
-
-# Release 4.0's final layout, from its routed layout, its ECO or its clock skew ECO
-FINAL_4_0_FROM ?= clock_skew
+# Release 4.0's final layout, from its routed layout or its ECO
+FINAL_4_0_FROM ?= eco
 FINAL_4_0_FILES := $(addprefix $(FLOW_4_0_DIR)/,final.odb final.gds cringle_sm_final.v \
   final_slow.spef final_typical.spef final_fast.spef reports/final.png)
 
@@ -487,12 +475,11 @@ $(FLOW_4_0_DIR)/final.def: $(FLOW_4_0_DIR)/final.stamp
 	$(call DRV_CHECK,$(FLOW_4_0_DIR)/reports/final_drv.rpt)
 	test -s $@
 
-.PHONY: place-4.0 global-route-4.0 route-4.0 eco-4.0 clock-skew-4.0 final-4.0 ci-flow-4.0 ci-floorplan-4.0
+.PHONY: place-4.0 global-route-4.0 route-4.0 eco-4.0 final-4.0 ci-flow-4.0 ci-floorplan-4.0
 place-4.0: $(FLOW_4_0_DIR)/detail_place.odb
 global-route-4.0: $(FLOW_4_0_DIR)/global_route_overflow.txt
 route-4.0: $(FLOW_4_0_DIR)/detailed_route.odb
 eco-4.0: $(FLOW_4_0_DIR)/eco.odb
-clock-skew-4.0: $(FLOW_4_0_DIR)/clock_skew.odb
 final-4.0: $(FLOW_4_0_DIR)/final.def
 
 # Release 4.0's placed layout for CI, and its floorplan and scan check with broken copies

@@ -161,7 +161,22 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+
+# Repair hold to the ECO's margin, or to a release's own (ECO_HOLD_MARGIN), and
+# where a release's settings ask for it (ECO_SLEW_AFTER_HOLD=1) repair slew and
+# hold once more: a single-drive hold buffer that hold repair put on a 300 um
+# net drove it with 0.74 ns of slew at ss against 0.5 (R31)
+set hold_margin 0.05
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin
+if {[info exists ::env(ECO_SLEW_AFTER_HOLD)] && $::env(ECO_SLEW_AFTER_HOLD) eq "1"} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # Legalize with the cells that repair left alone held where they stand, so
 # that only new and resized cells move
