@@ -17,19 +17,19 @@ cringle_sm,wire_length_um,2.03089e+06
 cringle_sm_128,bench_row_interval_cycles,156
 cringle_sm_128,bench_row_latency_cycles,325
 cringle_sm_128,bench_video_rows_end_ns,102369
-cringle_sm_128,cell_area_um2,536681
+cringle_sm_128,cell_area_um2,536580
 cringle_sm_128,core_area_um2,3.32695e+06
 cringle_sm_128,die_area_um2,3.40679e+06
 cringle_sm_128,excepted_endpoints,214
 cringle_sm_128,exceptions,15
-cringle_sm_128,hold_slack_ns,0.13142
+cringle_sm_128,hold_slack_ns,0.133137
 cringle_sm_128,max_delays_ns,151.111
 cringle_sm_128,period_ns,11.111
-cringle_sm_128,power_mw,53.5174
-cringle_sm_128,setup_slack_ns,1.11723
+cringle_sm_128,power_mw,53.5722
+cringle_sm_128,setup_slack_ns,1.15116
 cringle_sm_128,synth_cells,37640
 cringle_sm_128,timed_endpoints,30459
-cringle_sm_128,wire_length_um,2.49814e+06
+cringle_sm_128,wire_length_um,2.49773e+06
 cringle_sm_1_1,bench_row_interval_cycles,284
 cringle_sm_1_1,bench_row_latency_cycles,581
 cringle_sm_1_1,cell_area_um2,498479
