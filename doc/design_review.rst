@@ -234,23 +234,23 @@ id     failing case                                    severity  fix            
 =====  ==============================================  ========  ==============================================  ==============================
 G1     The cell ceiling was drawn at 74,000, twice a   serious   The ceiling is the product's 72,000, twice the  the sign-off's size check on
        derivative estimate, above the product's                  planned 36,000, in the limits before they were  the first synthesis (37,646
-       72,000.                                                   issued.                                         cells) and on the layout (R30)
+       72,000.                                                   issued.                                         cells), R30 and R32
 G2     The 1 kbyte macro's pins stand on other edges   minor     The specification and the count script take     the floorplan counts and
        than the 2 kbyte macro's: ``clk0`` south, so              the sides from the abstract; the upper macros'  check (R28, ``make
        the upper macros' port 0 clocks face the north            port 0 gates stand in the north space; the      ci-floorplan-4.0``), the SRAM
        space, and ``u_right_odd`` carries 74 north               channel is 71.70 um for 68 port 1 nets.         clock order check with those
-       pins.                                                                                                     gates (R28, R30)
+       pins.                                                                                                     gates (R28, R30, R32)
 G3     The row budget left out the right bucketer's    minor     The budget table has the shadow load as its     the bench's figures at 128
        shadow load and named the pointer halves as               own row at both sizes: 581 and 325 cycles of    points: 156 and 325 cycles
-       the bound.                                                latency, the right writer bounding the          (R30 sign-off bench)
+       the bound.                                                latency, the right writer bounding the          (R30 and R32 sign-off bench)
                                                                  interval at 284 and 156.
 G4     The proof at 256 points does not reach what     serious   ``beat_cost`` keeps its 10 bits; the 128-point  ``make rtl-equivalence
        exists only at 128: ``sram_256x32``, its gated            build has its own bench with rows of 300 beats  RELEASE=4.0``; the bench's
        clocks, and a constant left at 256 such as a              and more, the gate assertions inside            ``lengths``, ``backpressure``
        beat counter that wraps after 256 beats.                  ``sram_256x32`` and a gate probe.               and pacing monitor;
                                                                                                                  ``make gate-probe-4.0``
-                                                                                                                 (R30)
+                                                                                                                 (R30, R32)
 G5     Double spacing on the clock trunk would add     minor     Only the trunk nets are held to met3 and met4,  the trunk trials (R29) and
-       met3 congestion: at 0.68 um pitch a wire with             with the tree stage estimating them there; the  release 4.0's routed skew and
-       0.6 um spacing takes three tracks.                        fallback is dropped.                            trunk layer shares (R30)
+       met3 congestion: at 0.68 um pitch a wire with             with the tree stage estimating them there; the  ``make trunk-share`` and the
+       0.6 um spacing takes three tracks.                        fallback is dropped.                            routed skew (R31, R32)
 =====  ==============================================  ========  ==============================================  ==============================

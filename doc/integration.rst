@@ -551,11 +551,9 @@ constraints and port budgets are release 3.0's: ``core_clk`` at 11.111 ns
 directions, uses, layers and edges in the same order (``make compare-views
 RELEASE=4.0``). The row cap, the memories and the abstract are new.
 
-The figures below come from layout B of R30, built at ``5bbecb8``, and from
-the views written from it by ``make views RELEASE=4.0``. The layout's digests
-are in ``runs/r30_layout_b.sha256`` and, for the views, in
-``build/views_4_0/layout.sha256``. If the release is laid out again, take the
-figures again from its views.
+The figures below come from release 4.0's layout (layout E of R31, built at
+``672c24e``, digests in ``runs/release_4_0.sha256``), its sign-off (R32) and
+the views written from it by ``make views RELEASE=4.0``.
 
 Rows longer than 128 points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,7 +569,7 @@ Pacing counts every beat of a row, so a beat numbered above 144 (counting
 from 0) waits until the sweep of the row ahead and the walk of the row two
 ahead have ended. A longer row therefore takes longer to be accepted than a
 row within the cap. The row interval of 156 cycles and the latency of
-325 cycles (1.73 and 3.61 us at 90 MHz, R30 bench) hold for rows within the
+325 cycles (1.73 and 3.61 us at 90 MHz, R32 bench) hold for rows within the
 cap.
 
 While you hold ``m_match_tready`` low, the block keeps at most nine match
@@ -633,12 +631,13 @@ The block's supply pins are its met5 straps, 1.6 um wide at a pitch of
 1438.88 um), all from x = 10.12 to 2317.94 um. Connect the chip's grid to
 both ends of every strap, at the east and west edges. The sign-off's drop
 analysis feeds each strap 1 um inside both ends, at x = 11.12 and
-2316.94 um, 106 points a net, and found 0.176% of the worst rail against 3%
-(R30, estimate).
+2316.94 um, 106 points a net, and found 0.177% of the worst rail against 3%
+(R32, estimate).
 
-Plan the supply for 97.35 mW, the steady figure of rows back to back (R30
-``make power-windows``, estimate), against release 3.0's 109.3 mW. Rows at
-the video rate draw 53.04 mW in the sign-off's analysis (R30, estimate). Each
+Plan the supply for 97.87 mW, the steady figure of rows back to back (R32
+``make power-windows``, estimate), against release 3.0's 109.3 mW. The
+workload's rows at the video rate draw 53.5 mW in the sign-off's analysis
+(R32, estimate). Each
 SRAM is taken at 3.6 mW, the 2 kbyte macro's figure held for the smaller one
 as a bound (Cringle-SM specification, Release 4.0), and every power figure
 rests on the SRAMs' typical-only view.
@@ -650,23 +649,24 @@ The tree is shorter than release 3.0's, so deliver the front-end's clock at
 the new mean of each corner. The table gives the mean insertion delay to the
 register clock pins, SRAM pins left out, nominal and without derates, from
 ``build/views_4_0/cringle_sm_CORNER_clocks.rpt``, and the sign-off's mean
-arrival at the port registers (``clock_arrival``, R30), from which the port
+arrival at the port registers (``clock_arrival``, R32), from which the port
 budgets count:
 
 ============  ===============  ==============  ========================
 clock         corner           mean, ns        port registers' mean, ns
 ============  ===============  ==============  ========================
-``core_clk``  ss 1.60 V 100 C  3.498           3.676
-``core_clk``  tt 1.80 V 25 C   1.917           2.039
-``core_clk``  ff 1.95 V -40 C  1.275           1.357
-``ring_clk``  ss 1.60 V 100 C  2.194           2.328
-``ring_clk``  tt 1.80 V 25 C   1.212           1.299
-``ring_clk``  ff 1.95 V -40 C  0.812           0.870
+``core_clk``  ss 1.60 V 100 C  3.423           3.655
+``core_clk``  tt 1.80 V 25 C   1.876           2.032
+``core_clk``  ff 1.95 V -40 C  1.252           1.356
+``ring_clk``  ss 1.60 V 100 C  2.369           2.521
+``ring_clk``  tt 1.80 V 25 C   1.303           1.404
+``ring_clk``  ff 1.95 V -40 C  0.872           0.939
 ============  ===============  ==============  ========================
 
-At ss the port registers' clock arrives 0.53 ns earlier than in release 3.0
-(4.21 ns). The skew of ``core_clk`` over its registers is 0.264 ns at ss in
-the same report.
+At ss the port registers' clock arrives 0.56 ns earlier than in release 3.0
+(4.21 ns). The sign-off's clock check reads a skew of 0.225 ns for
+``core_clk`` at ss over its registers (R32), and the views' report 0.272 ns,
+nominal on the flow's own extraction.
 
 Views
 ~~~~~

@@ -1967,12 +1967,13 @@ layout.
 The tree is balanced on estimates that routing does not keep. Routed, the
 trunk nets extract at 0.61 to 1.30 times their estimate, low on the long runs
 through the gaps between the stacks and high in the gated branches of the
-dense south band, and the leaf nets at 1.45 times theirs. A routed clock skew
-ECO (``flow/clock_skew.tcl``, after the ECO stage) therefore resizes the clock
-buffers at the roots of branches that are early or late as a whole, on the
-extracted wires, and puts a 0.2 ns delay cell before a leaf that is still
-early by more than that. It aims at 0.15 ns and leaves each delayed register
-0.03 ns under the latest arrival, and it repairs hold to 0.08 ns (R31).
+dense south band, and the leaf nets at 1.45 times theirs, so the routed skew
+stays above the aim (0.225 ns at sign-off, R31). A routed correction must be
+timed on the sign-off's own extraction: one balanced on the flow's
+extraction read 0.212 ns there and 0.262 ns on OpenRCX's, and was dropped.
+Release 4.0's ECO repairs hold to 0.08 ns, and slew and hold once more after
+its hold repair, since a hold buffer on a long net broke the slew limit
+(R31).
 
 History
 -------

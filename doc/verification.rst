@@ -570,6 +570,9 @@ the frozen RTL passed the design check and all 12 runs (6.6 s of simulation),
 with the same interval, latency and coverage, and caught 27 of 30 mutants and
 16 of 20 in control logic. Mutant 13 survives that bench. ``--only gatesim``
 then passed every run on the synthesized and the final netlist (24 of 24).
+The whole sign-off run on release 4.0's layout (R32) gave the same: 12 of 12
+runs in 5.5 s, coverage 99.7% and 99.3%, 27 of 30 and 16 of 20 mutants, and
+24 of 24 gate-level runs.
 
 With ``ROW_POINTS = 256`` the derivative's RTL is release 2.1's:
 ``make rtl-equivalence RELEASE=4.0`` pairs 7,365 registers against both RTLs
@@ -855,6 +858,22 @@ script                                  what it holds
 ``scripts/mutant_proofs.py``            each proved survivor changes no register and no
                                         output (k-induction, ``make mutant-proofs``); each
                                         broken copy is refuted
+``scripts/clock_trunk_layers.tcl``      at most 5% of release 4.0's clock trunk wire lies
+                                        outside met3 and met4 (``make trunk-share``);
+                                        release 3.0's layout, 43.4% outside, must fail
+``scripts/stall_depth.py``              with ``m_match_tready`` low, each stream takes
+                                        exactly two rows and 26 beats at 128 and 256 points
+                                        (``make stall-depth``); a 16-entry match queue must
+                                        fail
+``scripts/gate_activity.py``            no clock gate's output runs while its enable and
+                                        ``scan_en`` are low, in the bench's 12 runs on
+                                        release 4.0's RTL (``make gate-activity-4.0``); the
+                                        array gate held open must fail
+``make release-digest-4.0``             the rebuilt release 4.0 netlist, final netlist and
+                                        final DEF have the digests of
+                                        ``runs/release_4_0.sha256``
+final slew, load and fanout             release 4.0's final stage stops on a violation in
+                                        its own report; layout A's report must fail (R31)
 ======================================  ===================================================
 
 On releases 1.1 and 1.2 the scan shift and reset X checks run on the final

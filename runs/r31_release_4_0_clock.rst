@@ -14,14 +14,14 @@ Every ``core_clk`` register's arrival was read at the tree stage (under the
 trunk table), at global routing and on the final extraction, with the
 arrival at the input of the buffer that drives it:
 
-=====================================  ===========  ===========  ===========
-``core_clk`` registers at ss, ns       tree stage   global route routed
-=====================================  ===========  ===========  ===========
-arrival                                3.745-3.828  3.700-4.119  3.622-3.900
-skew                                   0.083        0.419        0.277
-spread at the leaf buffers' inputs     0.135        0.397        0.277
-spread of the leaf stage               0.141        0.135        0.148
-=====================================  ===========  ===========  ===========
+=====================================  ===========  ============  ===========
+``core_clk`` registers at ss, ns       tree stage   global route  routed
+=====================================  ===========  ============  ===========
+arrival                                3.745-3.828  3.700-4.119   3.622-3.900
+skew                                   0.083        0.419         0.277
+spread at the leaf buffers' inputs     0.135        0.397         0.277
+spread of the leaf stage               0.141        0.135         0.148
+=====================================  ===========  ============  ===========
 
 The growth lies in the trunk, above the leaf buffers. The global-route figure
 is read with the signal fit on the trunks (the tree stage reads 0.360 ns the
@@ -69,52 +69,68 @@ Attempts
 3. The same in rounds, each measured on the last round's extraction: layout A
    0.269, 0.270 and 0.283 ns. The cells changed again were timed on wires that
    routing then replaced. Not kept.
-4. A stage of its own after the ECO (``flow/clock_skew.tcl``): each branch that
-   is late as a whole gets a larger buffer at its root, and each that is early
-   as a whole a smaller one, from the root down. A resized cell keeps its
-   extracted wires, so each step is timed as it will be routed. A delay cell is
-   put only before a leaf still early by more than its 0.2 ns. The stage aims
-   at 0.15 ns and keeps delayed registers 0.03 ns under the latest. On
-   layout A: 22 buffers made smaller, 6 larger, 8 delay cells, 496 nets
-   routed again; routed skew 0.207 ns (3.642 to 3.848). With an aim of
-   0.17 ns it gave 0.208 ns, without the larger buffers 0.218 ns, with 0.02 ns
-   under the latest 0.245 ns, and a second pass on its own result 0.244 ns.
-   Kept.
+4. A stage of its own after the ECO (``flow/clock_skew.tcl``, at
+   ``3ca49e3``): each branch that is late as a whole gets a larger buffer at
+   its root, and each that is early as a whole a smaller one, from the root
+   down. A resized cell keeps its extracted wires, so each step is timed as it
+   will be routed. A delay cell is put only before a leaf still early by more
+   than its 0.2 ns. The stage aimed at 0.15 ns and kept delayed registers
+   0.03 ns under the latest. On layout A: 22 buffers made smaller, 6 larger,
+   8 delay cells, 496 nets routed again; routed skew 0.207 ns (3.642 to
+   3.848, layout C). With an aim of 0.17 ns it gave 0.208 ns, without the
+   larger buffers 0.218 ns, with 0.02 ns under the latest 0.245 ns, and a
+   second pass on its own result 0.244 ns. Not kept: see below.
 
-======================================  ============  ============  ============  ============
-figure                                  layout B      layout A      layout C      layout D
-======================================  ============  ============  ============  ============
-trunk wire outside met3 and met4        8.48%         1.37%         1.38%         see R32
-``core_clk`` at ss, routed, ns          3.622-3.900   3.575-3.860   3.642-3.848   3.642-3.854
-skew, routed                            0.277 ns      0.284 ns      0.207 ns      0.212 ns
-setup at ss, final stage                +0.515 ns     +0.945 ns     +0.951 ns     +0.950 ns
-hold at ff, final stage                 +0.118 ns     +0.128 ns     +0.135 ns     +0.141 ns
-sign-off setup at ss                    +0.693 ns     +1.153 ns     +1.149 ns     +1.117 ns
-sign-off hold at ff                     +0.118 ns     +0.116 ns     +0.109 ns     +0.131 ns
-sign-off electrical                     pass          fail          pass          pass
-======================================  ============  ============  ============  ============
+Sign-off read layout C's worst hold path (a scan path into the SCD pin of
+``memories.u_pointer_low.p1_read_issued``, 0.109 ns) 0.026 ns below the
+flow's own figure and 0.009 ns below layout B's, so the stage gave up hold for
+skew. Layout D, built at ``e2cb1ed``, repaired hold in the stage to 0.08 ns
+instead of the ECO's 0.05 ns (routed skew 0.212 ns). Its whole sign-off run
+passed, but sign-off's clock check read a skew of 0.249 ns (layout B: 0.245),
+and every register's arrival, timed on an OpenRCX extraction of each final
+layout as sign-off extracts, showed why:
 
-Layout C is layout A with the clock skew stage, built at ``3ca49e3``. Sign-off
-read its worst hold path (a scan path into the SCD pin of
-``memories.u_pointer_low.p1_read_issued``, 0.109 ns) 0.026 ns below the flow's
-own figure and 0.009 ns below layout B's, so the stage had given up hold for
-skew. Layout D, built at ``e2cb1ed``, repairs hold in the stage to 0.08 ns
-instead of the ECO's 0.05 ns; the hold buffers moved 1,583 nets, and the skew
-came out at 0.212 ns. Layout D is release 4.0's layout. The sign-off figures
-above come from ``signoff run --only slack,electrical`` on each layout.
+====================================  ==========  ==========  ==========  ==========
+``core_clk`` registers at ss, ns      layout B    layout A    layout D    layout E
+====================================  ==========  ==========  ==========  ==========
+flow's extraction (final report)      0.277       0.284       0.212       0.286
+OpenRCX extraction                    0.257       0.236       0.262       0.236
+sign-off's clock skew                 0.245       n/a         0.249       0.225
+====================================  ==========  ==========  ==========  ==========
 
-Layout D's routed skew is 12 ps over the 0.2 ns aim, after the three attempts
-that did not hold (2 and 3) or did not reach it (1 and 4), and this stays
-open. The earliest registers are the capture registers of
-``memories.u_left_even``'s port 1 (3.642 ns), which cannot be delayed without
-cutting the macro clock's lag behind them, 0.06 ns at ff and already under the
-flow's 0.1 ns margin, and the smallest delay cell adds 0.2 ns, too much for
-the leaves that are early by less.
+The stage balanced the tree on the flow's extraction, which reads the clock
+nets differently from OpenRCX, and on OpenRCX it made layout A's skew worse.
+Layout E is therefore layout A with the stage's repairs alone, moved into the
+ECO by release 4.0's settings: hold to 0.08 ns (``ECO_HOLD_MARGIN``), and slew
+and hold repaired once more after hold repair (``ECO_SLEW_AFTER_HOLD``).
+Layout E is release 4.0's layout, built at ``672c24e``.
+
+======================================  ============  ============  ============
+figure                                  layout B      layout A      layout E
+======================================  ============  ============  ============
+trunk wire outside met3 and met4        8.48%         1.37%         1.37%
+setup at ss, final stage                +0.515 ns     +0.945 ns     +0.945 ns
+hold at ff, final stage                 +0.118 ns     +0.128 ns     +0.144 ns
+sign-off setup at ss                    +0.693 ns     +1.153 ns     +1.151 ns
+sign-off hold at ff                     +0.118 ns     +0.116 ns     +0.133 ns
+sign-off electrical                     pass          fail          pass
+======================================  ============  ============  ============
+
+The sign-off figures of layouts A and E come from ``signoff run --only
+slack,electrical`` (and ``clocks`` for E), those of B from its whole run.
+
+Layout E's skew is 0.225 ns at sign-off against the 0.2 ns aim, after four
+attempts, and this stays open. What is left is the spread that the estimates
+leave: the leaf nets and the trunk nets in dense or sparse surroundings do not
+follow a table by layer, and a routed correction must be timed on sign-off's
+own extraction to hold. The earliest registers capture SRAM read data at the
+north stacks; delaying them would cut the macro clock's lag behind them,
+already under the flow's 0.1 ns margin at ff, and the smallest delay cell adds
+0.2 ns at ss.
 
 Layout A failed sign-off's electrical check: a single-drive hold buffer that
 the ECO's hold repair put on a 300 um net drove it with 0.756 ns of slew at ss
 against 0.5. The flow's own report showed it (0.74 ns), but no check read
-that report. The clock skew stage repairs slew after its hold repair, and
-layouts C and D pass the electrical check. Release 4.0's final stage now fails
-when its slew, load and fanout report holds a violation; the check fails on
-layout A's report and passes on layout D's.
+that report. Release 4.0's ECO now repairs slew after hold repair, and its
+final stage fails when its slew, load and fanout report holds a violation;
+the check fails on layout A's report and passes on layout E's.

@@ -48,6 +48,12 @@ R28    trial     global route 1   +0.478    0      +0.115    0         n/a      
 R29    trial     detailed route   +0.487    0      +0.082    0         0           n/a
 R30    7ae3e9b   sign-off (A)     +0.640    0      +0.117    0         0           522,615
 R30    5bbecb8   sign-off (B)     +0.693    0      +0.118    0         0           525,589
+R31    399aa81   final (A)        +0.945    0      +0.128    0         0           n/a
+R31    3ca49e3   final (C)        +0.951    0      +0.135    0         0           n/a
+R31    e2cb1ed   final (D)        +0.950    0      +0.141    0         0           n/a
+R31    e2cb1ed   sign-off (D)     +1.117    0      +0.131    0         0           536,681
+R31    672c24e   final (E)        +0.945    0      +0.144    0         0           n/a
+R32    672c24e   sign-off (E)     +1.151    0      +0.133    0         0           536,580
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
@@ -100,13 +106,19 @@ logic, trial 2 with soft blockages beside the stacks. R25 is layout A, trial
 2 routed, R26 its sign-off and R27 its release run. Trial 2's settings were committed with layout
 A's at ``05c4ab0``; a rebuild at ``c987f84`` gave the same final DEF.
 
-R28 to R30 are release 4.0, the 128-point derivative, at 11.111 ns. R28 is
+R28 to R33 are release 4.0, the 128-point derivative, at 11.111 ns. R28 is
 the first trial at global routing, on the frozen netlist, whose slack is the
 worst class at that stage's period. R29's row is the trunk trial on release
 3.0's placement with both trunk settings, at detailed routing. R30's rows
 are the whole sign-off runs of the first full pass: layout A, which failed
 the crossings, frozen and record checks, and layout B, built with the
 chain-end fix, whose third whole run ended in SIGNOFF PASS.
+R31's final rows are the clock closure's layouts, timed by the flow with no
+margin and its own extraction: layout A with the trunk layers and table, C
+with the clock skew stage, D with its hold repaired to 0.08 ns, whose whole
+sign-off run passed, and E, layout A with the ECO's hold and slew repairs,
+release 4.0's layout. R32 is layout E's whole sign-off run and its run with
+the release bars, and R33 release 4.0's release run.
 
 Records:
 
@@ -140,3 +152,6 @@ Records:
 - R28 Release 4.0 floorplan and trial at global routing
 - R29 Clock trunk layers and wire table, tried on release 3.0's placement
 - R30 Release 4.0 first full pass and RTL freeze
+- R31 Release 4.0 clock tree closure
+- R32 Release 4.0 sign-off
+- R33 Release 4.0 run
