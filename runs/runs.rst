@@ -54,6 +54,7 @@ R31    e2cb1ed   final (D)        +0.950    0      +0.141    0         0        
 R31    e2cb1ed   sign-off (D)     +1.117    0      +0.131    0         0           536,681
 R31    672c24e   final (E)        +0.945    0      +0.144    0         0           n/a
 R32    672c24e   sign-off (E)     +1.151    0      +0.133    0         0           536,580
+R33    d18c750   release          +1.151    0      +0.133    0         0           536,580
 =====  ========  ===============  ========  =====  ========  ========  ==========  =========
 
 The first R02 row is the run at ``B = 31`` before timing-driven placement,
