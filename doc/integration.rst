@@ -431,12 +431,13 @@ Resets and configuration
 
 Bring the block up in this order:
 
-1. Start both clocks and hold ``core_rst_n`` low for at least 400 ns and
-   ``ring_rst_n`` low for at least 200 ns. ``test_mode`` and ``scan_en`` must
-   be low.
+1. Start both clocks and hold ``core_rst_n`` low for at least 500 ns and
+   ``ring_rst_n`` low for at least 300 ns (specification, Clocks and resets).
+   ``test_mode`` and ``scan_en`` must be low.
 2. Release both resets. The ring loads the reset configuration and sends it
-   to the core once the core is out of reset; the stream ports raise TREADY
-   from the third ``core_clk`` edge after ``core_rst_n`` rises.
+   to the core once the core is out of reset; the stream ports hold TREADY
+   low until the fourth rising edge of ``core_clk`` after ``core_rst_n``
+   rises.
 3. Write the configuration through the ring (shift 45 bits, bit 0 first, then
    pulse ``ring_update``). It becomes active at the next row pair whose left
    row carries TUSER, so send the first frame after the update.

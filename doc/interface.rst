@@ -102,16 +102,23 @@ interval bounds are those of the specification. A bucketer holds TREADY low:
 - during a core reset and until the fourth rising edge of ``core_clk`` after
   its release.
 
+Drive the two streams independently. One stream can run at most one row and
+17 beats ahead of the other (four rows, when rows have at most 17 points),
+because beat 17 of a row waits until the row before it is complete on both
+streams.
+
 While ``m_match_tready`` is low, the block holds at most nine match beats, one
 offered on the port and eight in its match queue. The backtrace of a row stops
 when they are full, and pacing then holds back the row two behind it. With
-fully matched rows of ten points or more, each stream takes two whole rows and
+fully matched rows of 27 points or more, each stream takes two whole rows and
 26 beats of the third (beats 0 to 25, since beat ``x`` waits for ``x-16``
-walked points), and both TREADY then stay low until you take a match beat.
-Each beat that you take lets one more beat in on each stream. Unmatched points
-let a few more beats in, because the backtrace walks past them without a beat.
-The figures are the same for rows of 128 and 256 points (``make stall-depth``
-on releases 4.0 and 2.1, and the ``backpressure`` run of release 4.0's
+walked points); with 10 to 26 points, three whole rows and up to 17 beats of
+the fourth. Both TREADY then stay low until you take a match beat. Each beat
+that you take lets one more beat in on each stream, and the next row's first
+17 beats once that beat completes a row. Unmatched points let a few more
+beats in, because the backtrace walks past them without a beat. The figures
+for full rows are the same at 128 and 256 points (``make stall-depth`` on
+releases 4.0 and 2.1, and the ``backpressure`` run of release 4.0's
 testbench).
 
 Register ring
@@ -146,6 +153,10 @@ in the core. The pending value becomes active when the sweep of the next row pai
 whose left row carries TUSER starts, and stays active for that whole frame.
 A capture reads the held configuration, not the active one.
 
+``ring_clk`` may stop between ring accesses. The core keeps its
+configuration, and a handshake, a status flag's way to a capture and the
+resend after a core reset wait until it runs again.
+
 Where requests meet
 -------------------
 
@@ -153,12 +164,16 @@ Where requests meet
 requests                              outcome
 ====================================  =============================================================
 ``ring_capture``, ``ring_update``     one control acts in a cycle: capture, else update, else
-and ``ring_shift`` in one cycle       shift
+and ``ring_shift`` in one cycle       shift; an update that loses to a capture is ignored and sets
+                                      no flag, also during a handshake
 ``ring_update`` during a handshake    dropped, ``update_dropped`` set; the held value and the
 (request or its acknowledge high)     handshake in progress are unchanged. An update at the first
                                       seven ``ring_clk`` edges after the request rises is dropped,
                                       and one at the eighth is taken; each late resolution of a
-                                      synchronizer's first stage adds one edge
+                                      synchronizer's first stage adds one edge. The request rises
+                                      at the first ``ring_clk`` edge after the update; an update at
+                                      that edge replaces the held value and the request rises one
+                                      edge later
 several updates between two frame     each completed handshake overwrites the pending value, so
 boundaries                            the last one before the boundary is active in the next frame
 ``ring_update`` while the core is     from the fourth ``ring_clk`` edge after ``core_rst_n`` falls:

@@ -267,7 +267,9 @@ configuration becomes active when the sweep of a row pair whose left row
 carries TUSER starts, so the last update before a frame boundary wins and a
 whole frame sees one configuration. An update that arrives while a handshake
 is in progress (request or synchronized acknowledge high) is dropped and sets
-``update_dropped``. The handshake crosses the domains four times, so with the
+``update_dropped``. The request rises at the first ``ring_clk`` edge after the
+update; an update at that edge replaces the held value and the request rises
+one edge later. The handshake crosses the domains four times, so with the
 core's edges close behind the request, updates at the first seven rising
 edges of ``ring_clk`` after the request rises are dropped and one at the
 eighth is taken (five and the sixth with release 1.1's two-flop
@@ -290,10 +292,12 @@ completes after the release in the same way.
 
 ``clear_status`` clears ``left_overflow``, ``right_overflow`` and
 ``frame_misaligned`` when the update reaches the core, and ``update_dropped``
-when its handshake completes; a drop during that same handshake stays set. A
-flag that is set in the cycle in which it is cleared stays set. The held
-``clear_status`` bit returns to 0 once its handshake completes, so a later
-resend of the held configuration clears nothing. The first three flags are sticky in
+at the ``ring_clk`` edge at which the acknowledge reaches the ring and the
+request falls; a drop during that same handshake up to that edge stays set,
+and an update dropped after that edge sets it again. A flag that is set in
+the cycle in which it is cleared stays set. The held ``clear_status`` bit
+returns to 0 at that same edge, so a later resend of the held configuration
+clears nothing. The first three flags are sticky in
 ``core_clk`` and reach the ring through three-flop synchronizers, so a flag
 reaches a capture three ``ring_clk`` edges after it is set; ``update_dropped``
 is kept in ``ring_clk``.
@@ -320,7 +324,11 @@ reset release has three flip-flops (two in releases 1.0 and 1.1).
   that need, with one ring period more for the added stage. It
   clears every row in flight, the output queue, the row and sequence
   counters, the sticky core flags, and the pending and active configuration
-  (to the reset values above). ``s_left_tready``, ``s_right_tready`` and
+  (to the reset values above). With the ring idle, the ring's configuration
+  is pending again at most four ``ring_clk`` and eight ``core_clk`` periods
+  after the release (489 ns at 90 MHz, 507 ns at 75 MHz); a frame whose first
+  row pair starts its sweep earlier runs with the reset values for the whole
+  frame. ``s_left_tready``, ``s_right_tready`` and
   ``m_match_tvalid`` are low from the assertion until the fourth rising edge
   of ``core_clk`` after the release. The first beat accepted after the reset
   starts a new row on each stream. The ring keeps its state; a handshake in
@@ -1635,7 +1643,10 @@ backtrace's reads on pointer port 1. The port users, their order and the
 read latency are those of the Memories section. ``sram_256x32`` wraps the
 1 kbyte macro as ``sram_512x32`` wraps the 2 kbyte one, with the read data
 captured at the edge after the macro's falling-edge output, the transport
-register and the port clock gates with their assertions.
+register and the port clock gates with their assertions. A wrapper's read
+data is on its port from the second rising edge after the read and holds
+until the port's next read; ``rst_n`` clears no data, and ``test_enable`` is
+the clock gates' scan enable.
 
 The 1 kbyte macro is 479.78 x 397.5 um (190,712.55 um2; six take
 1,144,275 um2). Its pins, from the kit's abstract, stand on these edges in

@@ -142,7 +142,7 @@ digests were made with 8.
 | `make power-windows` | power by unit and kind, SRAM port and group rates, and power over the whole workload run, rows at the video rate and rows back to back |
 | `make overflow-figure` | the global router's final overflow of the release's layout, read from its last report |
 | `make mutant-proofs`, `make mutant-proofs-4.0` | the proofs behind the surviving mutants of release 2.1's and 4.0's draws, each also run on a broken copy (outside CI) |
-| `make final-4.0` | release 4.0's layout in `build/flow_4_0`, through the ECO and the clock skew ECO (`make clock-skew-4.0`) |
+| `make final-4.0` | release 4.0's layout in `build/flow_4_0`, from the routed layout through its ECO (`make eco-4.0`) |
 | `make trunk-share` | the clock trunk's wire outside met3 and met4 on release 4.0's layout, and on release 3.0's as the broken case |
 | `make stall-depth`, `make gate-activity-4.0` | the stalled-sink depth at 128 and 256 points, and the clock gates' activity on release 4.0's RTL, each with a broken copy |
 | `make signoff` | the release from a clean checkout, the sign-off command and the project's own checks |
