@@ -12,11 +12,49 @@ the level's rows of ``runs/signoff.csv`` and ended:
   SIGNOFF PASS cringle_sm_128: 30 passed; not applicable: rebuilt, levels, faults, record
 
 With the rows committed (``f950767``), ``signoff run
-signoff/cringle_sm_128.toml --release`` on the same build ended:
+signoff/cringle_sm_128.toml --release -j 6`` ran at ``4217841`` on layout E as
+rebuilt there with 8 threads, whose synthesized netlist, final netlist and
+final DEF matched ``runs/release_4_0.sha256`` byte for byte. It ran from
+2026-12-25 10:27 to 11:23 UTC (56 min, beside a CI run) and ended:
 
 ::
 
-  RELEASE_LINES
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 14 s
+  PASS  structure    6 of 6 items passed, 37 s
+  PASS  equiv        6 of 6 items passed, 245 s
+  PASS  crossings    5 of 5 items passed, 264 s
+  PASS  grid         7 of 7 items passed, 437 s
+  PASS  antenna      1 of 1 items passed, 439 s
+  PASS  placement    4 of 4 items passed, 463 s
+  PASS  macros       7 of 7 items passed, 739 s
+  PASS  bench        16 of 16 items passed, 764 s
+  PASS  rtl          6 of 6 items passed, 784 s
+  PASS  frozen       1 of 1 items passed, 832 s
+  PASS  coverage     3 of 3 items passed, 866 s
+  PASS  parasitics   3 of 3 items passed, 912 s
+  PASS  electrical   19 of 19 items passed, 912 s
+  PASS  slack        42 of 42 items passed, 915 s
+  PASS  corners      12 of 12 items passed, 924 s
+  PASS  routing      6 of 6 items passed, 1168 s
+  PASS  constrained  19 of 19 items passed, 1190 s
+  PASS  exceptions   3 of 3 items passed, 1191 s
+  PASS  clocks       16 of 16 items passed, 1191 s
+  PASS  sdc          21 of 21 items passed, 1191 s
+  PASS  power        4 of 4 items passed, 1250 s
+  PASS  gatesim      24 of 24 items passed, 1320 s
+  PASS  ir           2 of 2 items passed, 1552 s
+  PASS  lvs          10 of 10 items passed, 1738 s
+  PASS  mutants      2 of 2 items passed, 1864 s
+  PASS  drc          3 of 3 items passed, 3320 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        7 of 7 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  figures: bench_video_rows_end_ns=1.0237e+05 bench_row_interval_cycles=156 bench_row_latency_cycles=325 synth_cells=37640 die_area_um2=3.4068e+06 core_area_um2=3.327e+06 cell_area_um2=5.3658e+05 wire_length_um=2.4977e+06 power_mw=53.572 period_ns=11.111 setup_slack_ns=1.1512 hold_slack_ns=0.13314 timed_endpoints=30459 exceptions=15 excepted_endpoints=214 max_delays_ns=151.11
+  SIGNOFF PASS cringle_sm_128: 31 passed; not applicable: rebuilt, levels, faults
 
 Layout D, the layout with the clock skew stage (R31), had passed a whole run
 with ``--record`` at ``a8a934d`` (30 passed) and a ``--release`` run at
