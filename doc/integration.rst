@@ -574,10 +574,11 @@ row within the cap. The row interval of 156 cycles and the latency of
 cap.
 
 While you hold ``m_match_tready`` low, the block keeps at most nine match
-beats, far from a whole row's 128. With fully matched rows, each stream takes
-two whole rows and 26 beats of the third, and TREADY then stays low until you
-take a match beat (Cringle-SM interface, Stream transfers; ``make
-stall-depth`` and the testbench's ``backpressure`` run).
+beats, far from a whole row's 128. With fully matched rows of 27 points or
+more, each stream takes two whole rows and 26 beats of the third, and TREADY
+then stays low until you take a match beat (Cringle-SM interface, Stream
+transfers, which gives the depth for shorter rows; ``make stall-depth`` and
+the testbench's ``backpressure`` run).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
